@@ -1,0 +1,38 @@
+// Constants shared by the sova_dec units.
+package sova_pkg;
+
+  // PAIR AND STREAM
+  localparam int PAIR_W = 11;                    // {frame, erase1, erase0, soft1[3:0], soft0[3:0]}
+  localparam int STEPS_PER_ITER = 5;
+  localparam int PAIRS_W = STEPS_PER_ITER * PAIR_W;
+
+  // TRELLIS
+  localparam int STATES = 64;
+  localparam int BUTTERFLIES = 32;
+  localparam int METRIC_W = 10;
+  localparam int DELTA_W = 6;
+  localparam int REL_W = 6;
+
+  // TRACE-BACK
+  localparam int TB_BLOCK_ITERS = 10;            // iterations decoded per block
+  localparam int TB_DEPTH_ITERS = 19;            // partial paths followed before decoding
+  localparam int SURV_ROWS_PER_ITER = 8;
+  localparam int SURV_ITERS_PER_BANK = 10;
+
+  // PATH COMPARE
+  localparam int SEGMENT = 16;
+  localparam int WINDOW = 32;
+
+  // INPUT BUFFER
+  localparam int IN_BUFFER_PAIRS = 10;
+
+  // LATENCY
+  localparam int DELAY_STEPS = 175;              // delay line, in steps
+  localparam int LATENCY_STEPS = 245;            // bit k leaves after pair k + LATENCY_STEPS
+  localparam int RELEASE_CYCLES = 3;             // cycles from that pair's edge to dec_valid
+
+  function automatic int iter_cycles(input int npair);
+    return 32 / npair + 4;
+  endfunction
+
+endpackage
