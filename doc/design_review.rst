@@ -1,0 +1,128 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported faults that they
+could show. A second reading of the plan and the requirements later added cases R10 to R13. Each
+fault below is fixed in the specification, and each has the test or run that covers it. Test names
+are runs of the top-level testbench (``+test=NAME``, see the verification plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Five steps in 10 cycles are not reachable at NPAIR = 4. Every butterfly of step t+5
+       depends on every butterfly of step t, step t spans 8 cycles and four registered steps lie
+       between, so an iteration takes at least 12 cycles. A source at one pair every 2 cycles
+       sends 6 pairs per iteration, and the stream overruns with no back-pressure.
+     - critical
+     - Iteration of 32/NPAIR + 4 cycles (12 at NPAIR = 4), source limited to 5 pairs in any 12
+       cycles, excess pairs dropped and counted. The one-bit-per-2-cycles target stays open with
+       this bound as its reason (NPAIR = 8 would meet it, outside the accepted range). No extra
+       register in the ring.
+     - ``workload`` prints FIGURE cycles_per_bit over at least 10,000 pairs at 5 in 12 with
+       OVERRUNS at 0; ``overrun`` at 6 in 12 counts every excess pair
+   * - R2
+     - With synchronous resets and clock gates that open only when five pairs wait, ``rst_n``
+       during an input gap or at power-up leaves the arrays, the REU and the pointers unclocked.
+       They keep stale state while the input stage is reset, and arrays A and B then disagree.
+     - serious
+     - Every gate enable is forced open while the core reset is asserted and while ``scan_en``
+       is high. Minimum reset width of 5 ``clk`` cycles.
+     - ``reset_core``: ``rst_n`` during a long gap in mid-traffic, stream resumed at the first
+       allowed edge, output equal to the model's from a clean start; gate-level runs from random
+       starts
+   * - R3
+     - A master may start a transfer in the first cycle after HRESETn rises. Behind a two-flop
+       synchronizer the slave is still in reset, so a write is dropped and a read returns 0.
+     - serious
+     - ``ahb_hresetn`` is synchronous to ``hclk``, timed as an AHB input and used directly as
+       the register file's synchronous reset.
+     - ``reset_ahb``: a write and a read in the first ``hclk`` cycle after the reset, and the
+       reset alone in mid-traffic
+   * - R4
+     - If every input is registered first, HREADYOUT and HRDATA loaded at the end of the address
+       phase cannot depend on it, so a read returns stale data or IDLE gets a wait state.
+     - serious
+     - The address phase is decoded directly into the HREADYOUT and HRDATA flops within
+       1.175 ns. Only the ``sym_`` inputs are registered first.
+     - ``ahb``: IDLE, back-to-back reads and writes, read after write, HREADY low from another
+       slave
+   * - R5
+     - With feed points on a 40 um pitch and the first strap pitch, a mesh estimate gives 3 to 9 %
+       of drop against 2.5 %. The offset VSS array leaves 35 um strips unfed at both ends, and
+       most points miss the straps.
+     - critical
+     - Feed landings on a 20 x 20 um grid per rail, each on an M7 strap of its own rail, both
+       rails fed within 10 um of every core edge, an M5 grid over every SRAM, straps sized from
+       the drop map.
+     - signoff ir with these sources; the feed-point check fails on a point off its rail's strap
+   * - R6
+     - M5 straps 0.096 um wide break the kit's M5 width rule, a class of error that a stock block
+       does not have.
+     - serious
+     - M5 straps 0.12 um wide.
+     - signoff drc; an early DRC of the grid alone before placement
+   * - R7
+     - At NPAIR = 2 a row of the states that leave stage 5 in one cycle holds 4 states, so an
+       iteration needs 16 rows and 10 iterations 160 rows of 128.
+     - medium
+     - A row always holds 8 states. At NPAIR = 2 two stage-5 cycles fill one row.
+     - assertion in the trace-back unit that no survivor row address passes 79
+   * - R8
+     - A reset of one domain can change handshake data while the other side captures it. A
+       snapshot register cleared by ``rst_n`` inside the ``hclk`` capture window returns a torn
+       value, and ``ahb_hresetn`` during a configuration transfer gives the core a mixed pattern.
+     - moderate
+     - Holding registers have no reset. Only the request and acknowledge flops are reset.
+     - ``cdc_reset``: each reset alone in the middle of a snapshot and of a configuration
+       transfer; the value read is the old or the new one, never a mix
+   * - R9
+     - With the 12-cycle iteration the planned 290-step latency is 696 cycles, over the 640-cycle
+       target.
+     - serious
+     - Segments of 16 steps and a sweep of two rows a cycle, about 245 steps and 590 cycles.
+     - full-rate runs print FIGURE latency_cycles (at most 640) and every run prints the same
+       FIGURE latency_steps
+   * - R10
+     - A read whose address phase meets the data phase of a write to the same register loads
+       HRDATA from the register before the write lands, so a read-back returns the old value.
+     - serious
+     - The written bytes of ``ahb_hwdata`` are forwarded into HRDATA for that case, with no wait
+       state.
+     - ``ahb``: read in the data phase of a write, same register and another register
+   * - R11
+     - At a low symbol rate a sweep, which runs on its own time, finishes a segment long before
+       the previous segment in the same buffer half has been released. With segments [48,64) and
+       [80,96) sharing a half, a pause after pair 304 lets the sweep of [80,96) overwrite bits 60
+       to 63, which leave only at pairs 305 to 308.
+     - serious
+     - The reliability unit never writes a buffer entry that has not been released (see the
+       back-end notes for the mechanism), with an assertion on it.
+     - ``lowrate``: long gaps at every alignment of segments and iterations
+   * - R12
+     - ``rst_n`` is asynchronous, so its synchronizer ends the reset in one of two adjacent
+       cycles. A source that sends its first pair exactly 4 cycles after the rise loses that pair
+       and its frame mark in the late case, and every later bit is one position off.
+     - serious
+     - The opening is specified as a one-cycle range. Pairs are accepted from the fourth edge
+       after the synchronizer first samples ``rst_n`` high, and a source sends its first pair no
+       earlier than the fifth edge after the rise.
+     - ``reset_core``: both synchronizer outcomes, a pair at the earliest allowed edge accepted
+       as pair 0 in each, and one sent earlier ignored
+   * - R13
+     - The asynchronous fall of ``rst_n`` clears the synchronizer at once, and its output reaches
+       the D logic of synchronous-reset flops and the clock-gate enables without timing. A flop
+       such as ``dec_valid`` can go metastable, and a stopped gate can emit a runt pulse.
+     - serious
+     - Only the synchronizer's first flop is cleared asynchronously. The other two sample it, so
+       the internal reset both rises and falls after a ``clk`` edge.
+     - signoff crossings (the raw reset reaches only the synchronizer) and timing (every path
+       from the internal reset is a timed ``clk`` path)
