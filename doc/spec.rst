@@ -271,3 +271,57 @@ Clocks, resets and test
   first stage. Only the ``rst_n`` synchronizer flops stay unscanned, and ``scan_mode`` bypasses
   them. In ``shift`` the clock gates are open and the SRAM enables are held low. ``scan_out`` is
   gated by ``scan_mode``, so it is constant in ``func``.
+
+Floorplan
+=========
+
+The core is a 2:1 rectangle, long side west to east, sized so that cells and macros fill 46 % of it
+at the start. The outline is fixed at RTL freeze. The derivation from the synthesized netlist is in
+the flow notes. Each fakeram has all its pins on its west edge (M4), so its orientation decides
+where its logic sits.
+
+::
+
+   north +---------+----------------+-----------------+----------------+--------+
+         |  input  |                |  AHB slave, CDC |                |  C1 <- |
+   west  |  BMU-A  |   array A      |  monitor        |    array B     |  PCU   | east
+   sym_  |         |   + REU        +-----------------+   + BMU-B      |  RMU   | dec_
+         |         |   (stages in   | S1 ->  TBU <- S3| D0 D1 ->       |  out   |
+         |         |    a ring)     | S0 ->      <- S2| (256x32)       |  C0 <- |
+   south +---------+----------------+-----------------+----------------+--------+
+
+- The survivor banks S0 to S3 form a 2 x 2 block at the south, the west pair flipped (MY) so that
+  all four pin edges face a central channel with the TBU. The REU's write data reaches the channel
+  over the west pair on M5 and M6.
+- The delay macros D0 and D1 sit south of array B, facing it.
+- The competitor macros C0 and C1 sit in the south-east and north-east corners with their pin
+  edges facing west to the PCU. The ``dec_`` pins sit between them.
+- AHB and scan pins are on the north edge above the register block, and the clock and reset pins
+  at the centre of the north edge.
+- The five stages of each array are placed as a ring, so that the feedback bus is as short as the
+  others.
+- Every pin edge has a channel of at least 5 um, and macros are flush with the core edge where
+  they touch it.
+
+Power
+=====
+
+- Rails on M1 with M2 over them, straps on M5 (vertical), M6 (horizontal) and M7 (vertical). No
+  shape on M8 or M9.
+- The package lands each rail on M7 on a 20 x 20 um grid inside the core. The VSS grid is offset
+  from the VDD grid by 10 um in y and by the VDD-to-VSS strap spacing in x, so that every landing
+  lies on a strap of its own rail and both rails are fed within 10 um of every core edge. These
+  landings are the sources of the static drop analysis, and a project script checks that each lies
+  on its rail.
+- First pitch: M7 straps 0.544 um wide at 10 um per pair, M6 0.288 um at 10 um, M5 0.12 um at
+  5 um (0.096 um breaks the M5 width rule), and an M5 grid over every SRAM to reach its M4 pins.
+- Each SRAM is taken as 3 mW on top of its Liberty clock energy. The SRAM clocks are gated when
+  the SRAM is idle. The whole 2.5 % of the supply belongs to this level, which has no partition.
+
+Technology set-up
+=================
+
+A script in the repository builds, under ``build/``, a copy of the ASAP7 platform with M8, M9, V7
+and V8 removed from the technology LEF, the routing layer list and the extraction rules, and
+nothing else changed. Sign-off reads that LEF. A KLayout script counts the shapes on M8 and M9 of
+the final GDS and fails on any.
