@@ -1,0 +1,214 @@
+// Delay line of the accepted pairs and the frames of array B.
+module sova_dly #(
+  parameter int NPAIR = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        pair_acc,
+  input  logic [10:0] pair_data,
+  output logic        b_run,
+  output logic        b_start,
+  output logic [54:0] b_pairs
+);
+
+  localparam int ITER = sova_pkg::iter_cycles(NPAIR);
+  localparam int AGE_W = $clog2(ITER + 1);
+  localparam int STEPS = sova_pkg::STEPS_PER_ITER;
+  localparam int DELAY = sova_pkg::DELAY_STEPS;
+  localparam int AVAIL_W = 11;
+  localparam logic signed [AVAIL_W-1:0] AVAIL_START = AVAIL_W'(-DELAY);
+  localparam logic signed [AVAIL_W-1:0] AVAIL_STEP = AVAIL_W'(STEPS);
+  localparam logic signed [AVAIL_W-1:0] AVAIL_LIMIT = 256;
+
+  // CLOCK GATE
+  logic gclk;
+  logic busy;
+  logic enable;
+
+  assign enable = rst | pair_acc | busy;
+
+  sova_clock_gate u_cg (
+    .clk     (clk),
+    .en      (enable),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // WRITE
+  logic        write_valid;
+  logic [10:0] write_data;
+  logic [8:0]  write_pair;                       // pair number modulo 512 of the pending write
+  logic [8:0]  accepted;                         // pairs accepted, modulo 512
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      accepted <= '0;
+    end else begin
+      write_valid <= pair_acc;
+      if (pair_acc) begin
+        accepted <= accepted + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pair_acc) begin
+      write_data <= pair_data;
+      write_pair <= accepted;
+    end
+  end
+
+  // READ SEQUENCE
+  typedef enum logic [1:0] {
+    IDLE,
+    READ,
+    CAPTURE,
+    READY
+  } read_state_t;
+
+  read_state_t      state;
+  logic signed [AVAIL_W-1:0] avail;              // accepted pairs past those of the next iteration's reads
+  logic [8:0]       read_pair;
+  logic [2:0]       read_count;
+  logic             begin_read;
+  logic             read_issue;
+  logic             read_last;
+  logic             capture;
+  logic             capture_macro;
+  logic [2:0]       capture_slot;
+  logic [54:0]      pairs;
+
+  // The next iteration's pairs may be read while array B takes the current ones in the b_start cycle,
+  // because the first of them reaches the pair register one cycle later.
+  assign begin_read = (avail >= AVAIL_STEP) & ((state == IDLE) | ((state == READY) & b_start));
+
+  // A write always goes first, so a read waits for a cycle when its macro is free.
+  assign read_issue = (state == READ) & ~(write_valid & (write_pair[0] == read_pair[0]));
+  assign read_last = read_count == 3'(STEPS - 1);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      state <= IDLE;
+      avail <= AVAIL_START;
+      read_pair <= '0;
+      read_count <= '0;
+      capture <= 1'b0;
+    end else begin
+      avail <= avail + (pair_acc ? AVAIL_W'(1) : AVAIL_W'(0)) - (begin_read ? AVAIL_STEP : AVAIL_W'(0));
+      capture <= read_issue;
+      if (read_issue) begin
+        read_pair <= read_pair + 9'd1;
+        read_count <= read_last ? 3'd0 : read_count + 3'd1;
+      end
+      case (state)
+        IDLE: begin
+          if (begin_read) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (read_issue & read_last) begin
+            state <= CAPTURE;
+          end
+        end
+        CAPTURE: begin
+          state <= READY;
+        end
+        READY: begin
+          if (begin_read) begin
+            state <= READ;
+          end else if (b_start) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (read_issue) begin
+      capture_macro <= read_pair[0];
+      capture_slot <= read_count;
+    end
+  end
+
+  // DELAY MACROS
+  logic        ce [2];
+  logic        we [2];
+  logic [7:0]  addr [2];
+  logic [31:0] rdata [2];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      we[m] = write_valid & (write_pair[0] == 1'(m));
+      ce[m] = we[m] | (read_issue & (read_pair[0] == 1'(m)));
+      addr[m] = we[m] ? write_pair[8:1] : read_pair[8:1];
+    end
+  end
+
+  sova_sram_256x32 u_delay0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce[0]),
+    .we      (we[0]),
+    .addr    (addr[0]),
+    .wdata   ({21'd0, write_data}),
+    .rdata   (rdata[0])
+  );
+
+  sova_sram_256x32 u_delay1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ce[1]),
+    .we      (we[1]),
+    .addr    (addr[1]),
+    .wdata   ({21'd0, write_data}),
+    .rdata   (rdata[1])
+  );
+
+  // PAIR REGISTER
+  always_ff @(posedge gclk) begin
+    if (capture) begin
+      pairs[11 * capture_slot +: 11] <= capture_macro ? rdata[1][10:0] : rdata[0][10:0];
+    end
+  end
+
+  assign b_pairs = pairs;
+
+  // ARRAY B FRAMES
+  logic [AGE_W-1:0] age;
+  logic [AGE_W-1:0] age_next;
+  logic             ready_next;
+  logic             start_next;
+
+  assign ready_next = (state == CAPTURE) | ((state == READY) & ~b_start);
+  assign age_next = b_start ? AGE_W'(1) : (age == AGE_W'(ITER)) ? age : age + AGE_W'(1);
+  assign start_next = ready_next & (age_next == AGE_W'(ITER));
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      age <= AGE_W'(ITER);
+      b_start <= 1'b0;
+      b_run <= 1'b0;
+    end else begin
+      age <= age_next;
+      b_start <= start_next;
+      b_run <= start_next | (age_next != AGE_W'(ITER));
+    end
+  end
+
+  assign busy = write_valid | (state != IDLE) | capture | b_run | (avail >= AVAIL_STEP);
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (avail < AVAIL_LIMIT) else $error("sova_dly: array B is %0d pairs behind", avail);
+    end
+  end
+
+endmodule
