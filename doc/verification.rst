@@ -1,0 +1,226 @@
+========================
+sova_dec verification
+========================
+
+The top-level testbench drives ``sova_dec`` through its ports only and judges it against the
+sova_dec interface specification and the reference model. It is written from the specification,
+without looking inside the RTL, and it stands once as ``dut`` with no parameter override. Verilator
+builds it, and each run is chosen by ``+test=NAME``. The expected bits come from the case vectors
+in ``tests/cases``, which ``tests/gen_cases.py`` writes from the bit-exact model. A short four-state
+simulation in Icarus checks that no control output is unknown after reset.
+
+How the bench judges
+====================
+
+Decoded stream
+--------------
+
+The bench records the ``clk`` edge at which every pair is accepted. With L = 245 and R = 3 from
+the interface specification (section Decoded output), bit k must be presented in exactly the cycle
+that follows edge E + R, where E is the edge that accepted pair k + L. A bit that comes early, late
+or without its pair fails the run, and so does a missing bit. Every presented bit must equal the
+model's bit and reliability, and its frame flag must equal the one sent with pair k. While
+``dec_valid`` is low, ``dec_bit``, ``dec_rel`` and ``dec_frame`` must be 0, and ``scan_out`` must be
+0 in every cycle because ``scan_mode`` is low.
+
+For every bit the bench finds the pair that was accepted R cycles before it. The distance in steps
+is printed as ``FIGURE latency_steps``, and it must be the same for every bit of every run. Where
+pair k and pair k + L both lie in one unbroken stretch at exactly 5 pairs in 12 cycles, the cycles
+from pair k to bit k count towards ``FIGURE latency_cycles``, which prints the largest. The
+workload run also prints ``FIGURE cycles_per_bit`` as the cycles from its first to its last bit
+divided by the bits between them.
+
+Counters
+--------
+
+At the end of each stream the bench waits until every bit that the accepted pairs release has been
+presented, takes a snapshot and compares the four counters and the two status flags:
+
+- BITS equals the bits presented since the core reset.
+- ERRORS equals the sum of the model's channel-error flags of those bits.
+- OVERRUNS is 0, except in the overrun run.
+- MISMATCHES equals the bench's own pattern check over the accepted pairs, with every
+  configuration applied at the first frame mark after the core acknowledged it. Where the case's
+  own pattern is programmed, this count must also equal the model's mismatch flags in the vectors.
+- SYNCED is set exactly when a frame mark has been accepted since the core reset. CFG_APPLIED is
+  checked where the order of transfers and marks decides it.
+
+A snapshot taken while pairs flow must lie between the counts at the request and at the moment
+SNAP_BUSY is seen clear.
+
+Register interface
+------------------
+
+The AHB-Lite master samples the slave in the middle of every ``hclk`` cycle.
+``ahb_hreadyout`` must be high and ``ahb_hresp`` low in every cycle, including reset, and
+``ahb_hrdata`` must be 0 outside the data phase of a read. A shadow of ID, CTRL, RATE and PUNCT
+follows every transfer that the slave takes, with byte lanes and forwarding, and every read of
+those registers or of an unmapped address is compared with it. After an AHB reset the shadow
+expects the four counters, SYNCED and CFG_APPLIED to read 0 until the next SNAP.
+
+Clocks and inputs
+-----------------
+
+``clk`` runs at ``+period_ns``. ``hclk`` runs at 2.502 ns with a start offset of 0.377 ns, so its
+phase against ``clk`` walks through a whole ``clk`` period every 625 cycles and the handshakes meet
+every alignment. Inputs change in the middle of the cycle of their clock. The symbol driver keeps
+the source contract of at most 5 pairs in any 12 cycles in every run but the overrun run, and the
+bench fails if it ever breaks it. Whenever ``sym_valid`` is low the other ``sym_`` inputs carry
+random values.
+
+A watchdog ends every run after 40 or 60 us of simulated time, and every wait for a status flag
+or for the output has its own limit.
+
+Runs
+====
+
+All runs together take under 40 s. Every run starts with both resets. A stream after a core
+reset is programmed again before its first pair, except in ``reset_core``, where the stream
+resumes at the first allowed edge and the defaults already give its rate 1/2 pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it checks
+     - covers
+   * - ``workload``
+     - Case ``work``, 12,500 pairs at exactly 5 in 12 cycles with the 7/8 pattern programmed
+       first. Every bit, OVERRUNS at 0, snapshots in flight at bits 2,000 and 8,000 and one at the
+       end. Prints cycles per bit and the latency in cycles.
+     - throughput, R1, R9; activity for power
+   * - ``rates``
+     - Cases ``clean12``, ``r12``, ``r23``, ``r34``, ``r56`` and ``r78``, 1,400 pairs each (2,000
+       for ``clean12``), each after a core reset with its own pattern, in chunks of full rate,
+       bursts of 5, random legal timing and one pair in 3.
+     - every code rate, pattern check
+   * - ``lowrate``
+     - Case ``r56``. A gap of 40 to 190 cycles after each of 160 pairs in a row from pair 250,
+       which meets every alignment of iterations and of the halves of the segment buffer. Then a
+       stall of 3,000 cycles with an exact snapshot in it, and bursts and short gaps.
+     - R11, gaps and a long stall
+   * - ``overrun``
+     - The all-zero code word at 6 pairs in 12 cycles for 2,400 cycles between stretches at the
+       contract rate (see Overrun below).
+     - R1
+   * - ``reset_core``
+     - ``rst_n`` during a 2,500-cycle gap, with junk pairs at edges 1 to 3 and the stream from edge
+       5 in the early case. ``rst_n`` in mid-traffic with junk at edges 0 to 3 and the stream from
+       edge 4 in the late case. A write and read-back of PUNCT in the first ``hclk`` cycle after
+       each rise. Then a reset with no pair, whose snapshot must be all zero with SYNCED and
+       CFG_APPLIED clear.
+     - R2, R12, core reset, opening
+   * - ``reset_ahb``
+     - Case ``corrupt`` at random legal timing. ``ahb_hresetn`` twice in mid-traffic. Reads in the
+       first cycle after the first reset return the defaults and zero counters, and a write in the
+       first cycle after the second is read back at once and again.
+     - R3, AHB reset alone
+   * - ``ahb``
+     - IDLE, BUSY and unselected transfers ignored. Back-to-back reads and writes, read in the data
+       phase of a write to the same and to another register, writes to ID. Byte and halfword
+       writes on every lane, sub-word reads. HREADY low from another slave around writes and
+       reads. 21 unmapped addresses up to 0xFFC. CFG_BUSY and SNAP_BUSY seen set. Then a stream of
+       ``r34`` and CLEAR.
+     - R4, R10
+   * - ``cdc_reset``
+     - ``rst_n`` 1, 3 and 6 ``hclk`` cycles into a snapshot, and ``ahb_hresetn`` 0 and 3 cycles into
+       one. ``rst_n`` 0 and 2 cycles into a configuration transfer, and ``ahb_hresetn`` 0, 2 and 5
+       cycles into one (see Resets in the middle of a transfer below).
+     - R8
+   * - ``frames``
+     - Case ``frames`` (marks at 0, 100, 101, 250, 777 and 2001, five corrupted flags) with the 3/4
+       pattern. Then again with the masks swapped between marks 250 and 777, written as three
+       back-to-back writes so that two arrive while the first transfer is busy, and CHECK cleared
+       between marks 777 and 2001.
+     - frame marks, reconfiguration while decoding
+   * - ``extreme``
+     - Cases ``extreme`` (saturated and weak values, at the full rate) and ``corrupt`` (40 pairs
+       with flags against the pattern).
+     - limits of the arithmetic, mismatch count
+   * - four-state run
+     - Icarus after both resets, with every input defined, for 330 pairs and two passes over every
+       register (see Four-state run below).
+     - reset of every control output
+
+Overrun
+-------
+
+The bench cannot tell from outside which pair is dropped, and without the model in the bench it
+cannot predict the decode of a stream with unknown gaps. The overrun run therefore sends the
+all-zero code word, whose decode is 0 with reliability 63 whatever is dropped, with a random frame
+flag on one pair in eight. Four hundred pairs go at the contract rate, 1,200 pairs at 6 in 12
+cycles, then a gap of 36 cycles lets the input buffer empty, and 600 pairs follow at the contract
+rate.
+
+Each presented bit k tells which sent pair was accepted as pair k + L, because that pair's edge
+lies R cycles before the bit. From this the bench knows every drop and checks the following:
+
+- No pair sent at the contract rate is dropped.
+- Every bit carries the frame flag of the pair that was accepted as pair k.
+- OVERRUNS equals the pairs sent minus the pairs accepted, and the pairs accepted are the bits
+  presented plus L, which the release rule gives once the stream has caught up.
+- The drops lie within 2 x 12 below and 12 above one per 12 cycles of the overrun stretch.
+
+Resets in the middle of a transfer
+----------------------------------
+
+The bench can only see a configuration through the mismatch count of the frames that use it. The
+configurations are chosen so that each candidate gives its own count on an ``r78`` stream. The
+inverse masks make every pair mismatch, the defaults mismatch 6 pairs in 7 and the 7/8 pattern
+none, and a torn pattern gives another count in nearly every case.
+
+- ``rst_n`` during a snapshot. The counters are first captured exactly (BITS 255). The values read
+  after SNAP_BUSY clears must be either that capture in all four counters and both flags, or all
+  zero.
+- ``ahb_hresetn`` during a snapshot. The counters read 0 in the first cycle after the reset and
+  still 0 sixty cycles later. The next snapshot must return the exact counts.
+- ``rst_n`` during a configuration transfer that carries the inverse masks. The stream after the
+  reset must follow the inverse masks, the defaults or the 7/8 pattern throughout.
+- ``ahb_hresetn`` during the same transfer, in mid-traffic. One frame mark is placed right after
+  the reset, and from it the stream must follow the 7/8 pattern, the inverse masks or the defaults.
+
+Four-state run
+==============
+
+``tests/xcheck/run_xcheck.py`` elaborates the RTL with Yosys into plain Verilog, because Icarus
+cannot read the RTL's unpacked array parameters. Assertions are left out, and the clock-gating
+cell and the two SRAM macros stay as instances of small behavioural models. The bench in
+``tests/xcheck`` holds every input at a defined value, asserts both resets, and from the fourth
+``clk`` edge after their release checks ``dec_valid``, ``dec_bit``, ``dec_rel``, ``dec_frame``,
+``scan_out``, ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` for X or Z in every cycle. It
+reads every register, sends 330 pairs at 5 in 12 cycles so that bits released from the SRAMs are
+checked too, takes a snapshot and reads every register again. The script then runs the same bench
+with ``rst_n`` never asserted, which must fail, and it exits non-zero unless the first run passes
+and the second fails.
+
+Readings of the specification
+=============================
+
+Where the interface specification leaves a choice, the bench takes the reading below.
+
+- A bit presented "in the cycle that follows edge E + R" is driven by edge E + R and seen before
+  edge E + R + 1.
+- After ``rst_n`` falls between edges F and F + 1, bits of the old stream may still appear up to
+  the cycle after edge F + 2, and ``dec_valid`` must be low from the cycle after edge F + 3 until
+  bit 0 of the new stream.
+- The late synchronizer outcome is emulated by raising ``rst_n`` just after an edge while the
+  source counts that edge as the first after the rise. In both outcomes a pair at the decoder's
+  edge 4 is pair 0 and pairs at edges 1 to 3 are ignored.
+- "The first cycle after ``ahb_hresetn`` rises" is the cycle in which it goes high, so the first
+  transfer's address phase ends at the first edge that samples it high.
+- A snapshot cut by ``rst_n`` may return the capture from before the reset or the cleared
+  counters. A configuration that the core received but had not applied when ``rst_n`` came is not
+  specified, so the 7/8 pattern is accepted there as well.
+- ``ahb_haddr[11:6]`` is decoded in full, so every address from 0x024 to 0xFFC reads 0.
+
+Not covered
+===========
+
+- Counter saturation at 0xFFFFFFFF needs 4 x 10^9 events and is not simulated.
+- NPAIR = 2 is not built. The bench uses the NPAIR = 4 contract of 5 pairs in 12 cycles.
+- A PERIOD of 0 is never written, so its reading back as 0 or 1 is not checked.
+- The metastable outcome of the reset synchronizer is emulated, not simulated.
+- Scan shift is left to its own script. The bench holds ``scan_en`` and ``scan_mode`` low.
+- Gate-level runs, coverage and mutants are run by signoff on this bench. R5, R6, R7 and R13 are
+  covered by signoff and by RTL assertions, not by the bench.
