@@ -1,0 +1,36 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/acs
+SEED ?= 1
+FRAMES ?= 3000
+THREADS ?= 3
+
+RTL := \
+  $(ROOT)/rtl/sova_pkg.sv \
+  $(ROOT)/rtl/sova_acs_pkg.sv \
+  $(ROOT)/rtl/sova_bmu.sv \
+  $(ROOT)/rtl/sova_acs_butterfly.sv \
+  $(ROOT)/rtl/sova_acs_link.sv \
+  $(ROOT)/rtl/sova_acs_best.sv \
+  $(ROOT)/rtl/sova_reu.sv \
+  $(ROOT)/rtl/sova_acs_array.sv
+
+.PHONY: all test sim4 sim2 package synth synth4 synth2
+
+all: test
+
+test: package sim4 sim2
+
+package:
+	cd $(ROOT) && python3 rtl/sova_acs_pkg.py --check
+
+sim4 sim2: sim%:
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -GNPAIR=$* -GFRAMES=$(FRAMES) \
+	  --top-module tb_sova_acs_array -Mdir $(BUILD)/sim$* -o tb $(RTL) tb_sova_acs_array.sv
+	$(BUILD)/sim$*/tb +seed=$(SEED)
+
+synth: synth4 synth2
+
+synth4 synth2: synth%:
+	mkdir -p $(BUILD)/synth$*
+	cd $(BUILD)/synth$* && TMPDIR=/tmp NPAIR=$* RTL="$(RTL)" yosys -c $(CURDIR)/synth.tcl -l yosys.log > /dev/null
+	grep -E "cells|DFF" $(BUILD)/synth$*/report.txt | head -5
