@@ -61,6 +61,8 @@ module sova_dly #(
   end
 
   // READ SEQUENCE
+  // The pairs of the next iteration are fetched as soon as they are stored and the pair register is
+  // free, so array B can start in the cycle after the pair that releases it.
   typedef enum logic [1:0] {
     IDLE,
     READ,
@@ -69,7 +71,7 @@ module sova_dly #(
   } read_state_t;
 
   read_state_t      state;
-  logic signed [AVAIL_W-1:0] avail;              // accepted pairs past those of the next iteration's reads
+  logic [9:0]       stored;                      // pairs written and not yet fetched
   logic [8:0]       read_pair;
   logic [2:0]       read_count;
   logic             begin_read;
@@ -80,9 +82,9 @@ module sova_dly #(
   logic [2:0]       capture_slot;
   logic [54:0]      pairs;
 
-  // The next iteration's pairs may be read while array B takes the current ones in the b_start cycle,
-  // because the first of them reaches the pair register one cycle later.
-  assign begin_read = (avail >= AVAIL_STEP) & ((state == IDLE) | ((state == READY) & b_start));
+  // The pair register may be refilled from the b_start cycle on, because the first new pair reaches
+  // it two edges later.
+  assign begin_read = (stored >= 10'(STEPS)) & ((state == IDLE) | ((state == READY) & b_start));
 
   // A write always goes first, so a read waits for a cycle when its macro is free.
   assign read_issue = (state == READ) & ~(write_valid & (write_pair[0] == read_pair[0]));
@@ -91,12 +93,12 @@ module sova_dly #(
   always_ff @(posedge gclk) begin
     if (rst) begin
       state <= IDLE;
-      avail <= AVAIL_START;
+      stored <= '0;
       read_pair <= '0;
       read_count <= '0;
       capture <= 1'b0;
     end else begin
-      avail <= avail + (pair_acc ? AVAIL_W'(1) : AVAIL_W'(0)) - (begin_read ? AVAIL_STEP : AVAIL_W'(0));
+      stored <= stored + (write_valid ? 10'd1 : 10'd0) - (begin_read ? 10'(STEPS) : 10'd0);
       capture <= read_issue;
       if (read_issue) begin
         read_pair <= read_pair + 9'd1;
@@ -181,33 +183,40 @@ module sova_dly #(
   assign b_pairs = pairs;
 
   // ARRAY B FRAMES
-  logic [AGE_W-1:0] age;
-  logic [AGE_W-1:0] age_next;
-  logic             ready_next;
-  logic             start_next;
+  logic signed [AVAIL_W-1:0] avail;              // accepted pairs less DELAY_STEPS and the pairs of started iterations
+  logic signed [AVAIL_W-1:0] avail_next;
+  logic [AGE_W-1:0]          age;
+  logic [AGE_W-1:0]          age_next;
+  logic                      ready_next;
+  logic                      start_next;
 
+  assign avail_next = avail + (pair_acc ? AVAIL_W'(1) : AVAIL_W'(0)) - (b_start ? AVAIL_STEP : AVAIL_W'(0));
   assign ready_next = (state == CAPTURE) | ((state == READY) & ~b_start);
   assign age_next = b_start ? AGE_W'(1) : (age == AGE_W'(ITER)) ? age : age + AGE_W'(1);
-  assign start_next = ready_next & (age_next == AGE_W'(ITER));
+  assign start_next = ready_next & (avail_next >= AVAIL_STEP) & (age_next == AGE_W'(ITER));
 
   always_ff @(posedge gclk) begin
     if (rst) begin
+      avail <= AVAIL_START;
       age <= AGE_W'(ITER);
       b_start <= 1'b0;
       b_run <= 1'b0;
     end else begin
+      avail <= avail_next;
       age <= age_next;
       b_start <= start_next;
       b_run <= start_next | (age_next != AGE_W'(ITER));
     end
   end
 
-  assign busy = write_valid | (state != IDLE) | capture | b_run | (avail >= AVAIL_STEP);
+  assign busy = write_valid | capture | (state == READ) | (state == CAPTURE) | b_run
+              | ((state == IDLE) & (stored >= 10'(STEPS))) | ((state == READY) & (avail >= AVAIL_STEP));
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (avail < AVAIL_LIMIT) else $error("sova_dly: array B is %0d pairs behind", avail);
+      assert (stored < 10'(512 - STEPS)) else $error("sova_dly: %0d pairs stored, the line is overwritten", stored);
     end
   end
 

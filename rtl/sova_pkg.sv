@@ -27,7 +27,7 @@ package sova_pkg;
   localparam int IN_BUFFER_PAIRS = 10;
 
   // LATENCY
-  localparam int DELAY_STEPS = 175;              // delay line, in steps
+  localparam int DELAY_STEPS = 180;              // delay line, in steps
   localparam int LATENCY_STEPS = 245;            // bit k leaves after pair k + LATENCY_STEPS
   localparam int RELEASE_CYCLES = 3;             // cycles from that pair's edge to dec_valid
 

@@ -119,7 +119,7 @@ module sova_tbu #(
   assign decode_slot = 4'(5'(LAST_STEP) - step);
   assign read = active & (phase == ISSUE) & (~decoding | ((decode_slot != 4'd0) & ~short_block));
   assign done = active & (phase == ISSUE) & ~read;
-  assign read_row = sova_acs_pkg::surv_row_of(trace_state);
+  assign read_row = 3'(sova_acs_pkg::surv_row_of(int'(trace_state)));
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -165,7 +165,7 @@ module sova_tbu #(
 
   always_ff @(posedge gclk) begin
     if (read) begin
-      select_slot <= sova_acs_pkg::surv_slot_of(trace_state);
+      select_slot <= 3'(sova_acs_pkg::surv_slot_of(int'(trace_state)));
       select_bank <= cur_bank;
     end
   end
@@ -278,6 +278,9 @@ module sova_tbu #(
       end else if (full[out_select]) begin
         out_active <= 1'b1;
         out_position <= first_short[out_select] ? 6'(BITS - STEPS) : 6'd0;
+      end else if (done & (fill_select == out_select)) begin
+        out_active <= 1'b1;
+        out_position <= short_block ? 6'(BITS - STEPS) : 6'd0;
       end
       ml_valid <= out_active;
       ml_bit <= out_active & buffer[out_select][out_position];

@@ -38,7 +38,7 @@ if build sova_in_tb rtl/sova_in.sv; then
   run sova_in_tb
 fi
 
-if build sova_tbu_tb rtl/sova_acs_pkg.sv rtl/models/fakeram7_128x64.sv rtl/sova_clock_gate.sv \
+if build sova_tbu_tb rtl/sova_acs_pkg.sv rtl/models/fakeram7_128x64.sv rtl/sova_clock_gate.sv tests/unit/csr/ICGx2_ASAP7_75t_L.sv \
     rtl/sova_sram_128x64.sv rtl/sova_tbu.sv; then
   run sova_tbu_tb
   run sova_tbu_tb +seed=2 +best_offset=21
@@ -46,7 +46,7 @@ if build sova_tbu_tb rtl/sova_acs_pkg.sv rtl/models/fakeram7_128x64.sv rtl/sova_
   run sova_tbu_tb +seed=4 +iter_cycles=20 +row_offset=10 +row_spacing=2 +best_offset=30
 fi
 
-if build sova_dly_tb rtl/models/fakeram7_256x32.sv rtl/sova_clock_gate.sv rtl/sova_sram_256x32.sv rtl/sova_dly.sv; then
+if build sova_dly_tb rtl/models/fakeram7_256x32.sv rtl/sova_clock_gate.sv tests/unit/csr/ICGx2_ASAP7_75t_L.sv rtl/sova_sram_256x32.sv rtl/sova_dly.sv; then
   run sova_dly_tb
   run sova_dly_tb +seed=2 +mode=2
 fi

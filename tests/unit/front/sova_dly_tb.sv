@@ -64,7 +64,7 @@ module sova_dly_tb;
 
   function automatic bit send_now();
     int recent = 0;
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 1; i < 12; i++) begin
       recent += history[i];
     end
     if (accepted >= PAIRS) begin
@@ -142,6 +142,7 @@ module sova_dly_tb;
     repeat (400) @(posedge clk);
     $display("%0d pairs, %0d iterations of array B, b_start %0d to %0d cycles after its newest pair",
              accepted, iterations, wait_min, wait_max);
+    if (mode == 1 && (wait_min != 1 || wait_max != 1)) fail("array B does not start in the cycle after its pair");
     if (iterations != (PAIRS - DELAY) / 5) fail($sformatf("%0d iterations, expected %0d", iterations, (PAIRS - DELAY) / 5));
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -271,7 +271,7 @@ module sova_tbu_tb;
       if (surv_we) begin
         for (int i = 0; i < 8; i++) begin
           surv_row = 3'(row_index[cycle]);
-          surv_data[5 * i +: 5] = partial[row_iter[cycle]][sova_acs_pkg::surv_state(surv_row, 3'(i))][4:0];
+          surv_data[5 * i +: 5] = partial[row_iter[cycle]][sova_acs_pkg::surv_state(int'(surv_row), i)][4:0];
         end
       end else begin
         surv_row = 3'(random32());
