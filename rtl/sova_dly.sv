@@ -125,9 +125,6 @@ module sova_dly #(
             state <= IDLE;
           end
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
     end
   end
