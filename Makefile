@@ -1,0 +1,75 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+NUM_CORES ?= 6
+FLOW_VARIANT ?= main
+
+PLATFORM_DIR := build/platform/asap7_7m
+RESULTS := build/flow/results/asap7/sova_dec/$(FLOW_VARIANT)
+REPORTS := build/flow/reports/asap7/sova_dec/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+       $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+export TMPDIR ?= /tmp
+
+.PHONY: platform synth floorplan place cts route final early checks check-floorplan check-floorplan-test feeds check-feeds check-grid clean-flow
+
+# TECHNOLOGY
+platform: $(PLATFORM_DIR)/.built
+
+$(PLATFORM_DIR)/.built: scripts/platform/build_platform.py
+	python3 scripts/platform/build_platform.py --target $(PLATFORM_DIR)
+	touch $@
+
+# FLOW STAGES
+synth: platform
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# CHECKS
+early: place
+	signoff run signoff/sova_dec.toml --early $(RESULTS)/3_place.odb
+
+checks: check-floorplan check-floorplan-test check-feeds check-grid
+
+check-floorplan: place
+	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \
+	  openroad -exit -no_splash scripts/checks/floorplan_check.tcl
+
+check-floorplan-test: place
+	scripts/checks/floorplan_check_test.sh $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb build/flow/floorplan_check_test/$(FLOW_VARIANT)
+
+feeds: floorplan
+	python3 scripts/checks/feed_points.py --odb $(RESULTS)/2_floorplan.odb --write
+
+check-check-floorplan-test: place
+	scripts/checks/floorplan_check_test.sh $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb build/flow/floorplan_check_test/$(FLOW_VARIANT)
+
+feeds: floorplan
+	python3 scripts/checks/feed_points.py --odb $(RESULTS)/2_floorplan.odb --check
+	python3 scripts/checks/feed_points.py --odb $(RESULTS)/2_floorplan.odb --self-test
+
+check-grid: floorplan
+	python3 scripts/checks/grid_drc.py --odb $(RESULTS)/2_floorplan.odb --out build/flow/grid_drc/$(FLOW_VARIANT)
+
+clean-flow:
+	rm -rf build/flow/*/asap7/sova_dec/$(FLOW_VARIANT)

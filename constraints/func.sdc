@@ -1,0 +1,4 @@
+set clk_period 1250
+set hclk_period 2500
+set scan_level 0
+source constraints/common.sdc

@@ -1,0 +1,67 @@
+# Pins are placed by name pattern on the edges that face their logic: symbols west,
+# soft bits east between the competitor banks, AHB and scan north over the register
+# block, and the clocks and core reset at the middle of the north edge.
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $micron}]
+set die_height [expr {double([$die yMax]) / $micron}]
+
+# PORT GROUPS
+set groups {west_symbols sym_* east_bits dec_* north_clocks {rst_n clk hclk} north_ahb ahb_* north_scan scan_*}
+set placed {}
+foreach {group patterns} $groups {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { lappend names $name; break }
+    }
+  }
+  if {$group eq "north_clocks"} {
+    set names [lsort -command {apply {{a b} {expr {[lsearch {rst_n clk hclk} $a] - [lsearch {rst_n clk hclk} $b]}}}} $names]
+  } else {
+    set names [lsort -dictionary $names]
+  }
+  if {![llength $names]} { utl::error FLW 10 "no port matches $patterns" }
+  dict set members $group $names
+  lappend placed {*}$names
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] ni $placed} { utl::error FLW 11 "port [$bterm getName] has no edge" }
+}
+
+# Each pin goes on the nearest track of its layer: M4 tracks run at 0.048 um from
+# 0.012 um in y, and M5 tracks likewise in x.
+proc place_row {names layer edge start pitch} {
+  upvar die_width die_width die_height die_height
+  set position $start
+  foreach name $names {
+    set track [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+    switch $edge {
+      west  { set location [list 0 $track]; set size {0.24 0.024} }
+      east  { set location [list $die_width $track]; set size {0.24 0.024} }
+      north { set location [list $track $die_height]; set size {0.024 0.24} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+# WEST AND EAST
+set side_pitch 0.48
+set names [dict get $members west_symbols]
+place_row $names M4 west [expr {($die_height - ([llength $names] - 1) * $side_pitch) / 2}] $side_pitch
+set names [dict get $members east_bits]
+place_row $names M4 east [expr {($die_height - ([llength $names] - 1) * $side_pitch) / 2}] $side_pitch
+
+# NORTH
+set centre [expr {$die_width / 2}]
+place_row [dict get $members north_clocks] M5 north [expr {$centre - 1.92}] 1.92
+set top_pitch 0.384
+set names [dict get $members north_ahb]
+place_row $names M5 north [expr {$centre - 4.0 - ([llength $names] - 1) * $top_pitch}] $top_pitch
+place_row [dict get $members north_scan] M5 north [expr {$centre + 4.0}] $top_pitch
