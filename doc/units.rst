@@ -56,7 +56,8 @@ Pattern check
 
 The applied configuration (CHECK, PERIOD, X, Y) is reset to 1, 1, 0x7F, 0x7F. A ``cfg_new`` pulse
 sets a pending flag one edge later. The next accepted pair with ``frame`` set, while the flag is
-up, loads ``cfg_check``, ``cfg_period``, ``cfg_x`` and ``cfg_y`` (PERIOD 0 is taken as 1), and
+up, loads ``cfg_check``, ``cfg_period``, ``cfg_x`` and ``cfg_y`` (``sova_csr`` has already taken
+PERIOD 0 as 1), and
 that pair is already checked with the new values. ``cfg_applied`` is then set until the next
 reset.
 
@@ -127,17 +128,20 @@ state 19 cycles after its own start.
 Turn-round buffer and ML stream
 -------------------------------
 
-The buffer is two banks of 50 bits. A block fills one bank from position 49 down (iteration
-N-19 in positions 45 to 49) while the other is sent. The sender starts on a full bank, or in the
-cycle after the fill ends when it is idle, and sends one bit per cycle from position 0 (45 for
-block 1), so ``ml_valid`` and ``ml_bit`` carry u\ :sub:`0`, u\ :sub:`1`, ... in order. An
-assertion checks that a block never finishes into a bank that is still being sent.
+A block fills a 50-bit buffer from position 49 down (iteration N-19 in positions 45 to 49). The
+sender starts in the cycle after the fill ends and sends one bit per cycle from position 0 (45
+for block 1), so ``ml_valid`` and ``ml_bit`` carry u\ :sub:`0`, u\ :sub:`1`, ... in order.
+
+One buffer is enough, although the plan had two. Blocks start at least 10 iterations apart (120
+cycles at NPAIR = 4), a block is sent in cycles 60 to 109 after its best state, and the next block
+writes the buffer from its own cycle 40, that is 160 cycles or more after the previous best
+state. An assertion checks that the buffer is never written while it is sent.
 
 Clock gate
 ----------
 
 The unit's flops run on their own gated clock, enabled by ``rst``, ``surv_we``, ``best_valid``
-and its busy flags (pending write, trace active, a full buffer bank, sending, ``ml_valid``). Every
+and its busy flags (pending write, trace active, sending, ``ml_valid``). Every
 one-cycle flop output is among the busy flags, so the edge that clears it always comes. The
 macros take the free clock, since each wrapper gates its macro by the chip enable.
 

@@ -146,7 +146,7 @@ module sova_in #(
 
   // A new configuration takes effect with the frame mark that applies it, so that pair is checked with it.
   assign check_now = apply ? cfg_check : check_applied;
-  assign period_now = apply ? ((cfg_period == 3'd0) ? 3'd1 : cfg_period) : period_applied;
+  assign period_now = apply ? cfg_period : period_applied;
   assign x_now = apply ? cfg_x : x_applied;
   assign y_now = apply ? cfg_y : y_applied;
   assign position_now = data_q[10] ? 3'd0 : position;
@@ -185,6 +185,7 @@ module sova_in #(
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (count <= 4'(BUFFER)) else $error("sova_in: %0d pairs waiting", count);
+      assert (!cfg_new || cfg_period != 3'd0) else $error("sova_in: configuration with period 0");
     end
   end
 

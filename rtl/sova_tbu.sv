@@ -230,24 +230,16 @@ module sova_tbu #(
   assign path = rdata[select_bank][5 * select_slot +: 5];
 
   // TURN-ROUND BUFFER
-  logic [BITS-1:0] buffer [2];
-  logic            fill_select;
-  logic            full [2];
-  logic            first_short [2];              // the buffer holds block 1, bits 45 to 49 only
+  // Blocks start at least 10 iterations (120 cycles) apart and a block is sent 60 to 109 cycles
+  // after its best state, so one buffer serves: the next block writes it from cycle 40 of its own.
+  logic [BITS-1:0] buffer;
   logic            out_active;
-  logic            out_select;
   logic [5:0]      out_position;
   logic            out_last;
 
   always_ff @(posedge gclk) begin
     if (active & (phase == ISSUE) & decoding) begin
-      buffer[fill_select][STEPS * decode_slot +: STEPS] <= trace_state[5:1];
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (done) begin
-      first_short[fill_select] <= short_block;
+      buffer[STEPS * decode_slot +: STEPS] <= trace_state[5:1];
     end
   end
 
@@ -255,39 +247,24 @@ module sova_tbu #(
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      fill_select <= 1'b0;
-      full[0] <= 1'b0;
-      full[1] <= 1'b0;
       out_active <= 1'b0;
-      out_select <= 1'b0;
       out_position <= '0;
       ml_valid <= 1'b0;
       ml_bit <= 1'b0;
     end else begin
       if (done) begin
-        fill_select <= ~fill_select;
-        full[fill_select] <= 1'b1;
-      end
-      if (out_active) begin
-        out_position <= out_position + 6'd1;
-        if (out_last) begin
-          out_active <= 1'b0;
-          out_select <= ~out_select;
-          full[out_select] <= 1'b0;
-        end
-      end else if (full[out_select]) begin
-        out_active <= 1'b1;
-        out_position <= first_short[out_select] ? 6'(BITS - STEPS) : 6'd0;
-      end else if (done & (fill_select == out_select)) begin
         out_active <= 1'b1;
         out_position <= short_block ? 6'(BITS - STEPS) : 6'd0;
+      end else if (out_active) begin
+        out_active <= ~out_last;
+        out_position <= out_position + 6'd1;
       end
       ml_valid <= out_active;
-      ml_bit <= out_active & buffer[out_select][out_position];
+      ml_bit <= out_active & buffer[out_position];
     end
   end
 
-  assign busy = write_valid | active | full[0] | full[1] | out_active | ml_valid;
+  assign busy = write_valid | active | out_active | ml_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -297,7 +274,7 @@ module sova_tbu #(
         assert (!ce[b] || addr[b] < 7'(BLOCK * ROWS)) else $error("sova_tbu: row address %0d on bank %0d", addr[b], b);
       end
       assert (!(trigger & active)) else $error("sova_tbu: block started during a trace");
-      assert (!(done & full[fill_select])) else $error("sova_tbu: turn-round buffer overrun");
+      assert (!(active & decoding & out_active)) else $error("sova_tbu: turn-round buffer written while it is sent");
     end
   end
 

@@ -163,7 +163,7 @@ module sova_in_tb;
       apply = presented_pair[10] && model_pending;
       if (apply) begin
         model_check = cfg_check;
-        model_period = (cfg_period == 0) ? 1 : int'(cfg_period);
+        model_period = int'(cfg_period);
         model_x = cfg_x;
         model_y = cfg_y;
         model_pending = 1'b0;
@@ -222,8 +222,8 @@ module sova_in_tb;
     frame = (stream_index % frame_spacing) == 0;
     position = frame ? 0 : stream_index % 7;
     sym_frame = frame;
-    sym_erase0 = !cfg_x[position % ((cfg_period == 0) ? 1 : cfg_period)];
-    sym_erase1 = !cfg_y[position % ((cfg_period == 0) ? 1 : cfg_period)];
+    sym_erase0 = !cfg_x[position % cfg_period];
+    sym_erase1 = !cfg_y[position % cfg_period];
     if (random32() % 100 < pattern_errors_percent) begin
       sym_erase0 = ~sym_erase0;
     end
@@ -326,7 +326,7 @@ module sova_in_tb;
     run(700);
     new_config(1'b0, 5, 7'b0010101, 7'b0001011);
     run(700);
-    new_config(1'b1, 0, 7'b0000001, 7'b0000001);
+    new_config(1'b1, 1, 7'b0000001, 7'b0000001);
     run(700);
     $display("pattern: %0d mismatches, %0d configurations applied", mismatches, applied_configs);
     if (mismatches < 20 || applied_configs < 4) fail("pattern check not exercised");
