@@ -180,7 +180,7 @@ module sova_dly #(
   assign b_pairs = pairs;
 
   // ARRAY B FRAMES
-  logic signed [AVAIL_W-1:0] avail;              // accepted pairs less DELAY_STEPS and the pairs of started iterations
+  logic signed [AVAIL_W-1:0] avail;              // accepted - DELAY_STEPS - 5 x started
   logic signed [AVAIL_W-1:0] avail_next;
   logic [AGE_W-1:0]          age;
   logic [AGE_W-1:0]          age_next;
