@@ -21,6 +21,10 @@ module sova_dly #(
   localparam logic signed [AVAIL_W-1:0] AVAIL_STEP = AVAIL_W'(STEPS);
   localparam logic signed [AVAIL_W-1:0] AVAIL_LIMIT = 256;
 
+  if (DELAY < 2 * STEPS) begin : delay_check
+    $error("sova_dly: DELAY_STEPS must cover the next iteration's pairs");
+  end
+
   // CLOCK GATE
   logic gclk;
   logic busy;
@@ -83,8 +87,8 @@ module sova_dly #(
   logic [54:0]      pairs;
 
   // The pair register may be refilled from the b_start cycle on, because the first new pair reaches
-  // it two edges later.
-  assign begin_read = (stored >= 10'(STEPS)) & ((state == IDLE) | ((state == READY) & b_start));
+  // it two edges later. At that start DELAY_STEPS pairs beyond the next five are stored already.
+  assign begin_read = ((state == IDLE) & (stored >= 10'(STEPS))) | ((state == READY) & b_start);
 
   // A write always goes first, so a read waits for a cycle when its macro is free.
   assign read_issue = (state == READ) & ~(write_valid & (write_pair[0] == read_pair[0]));
@@ -119,10 +123,8 @@ module sova_dly #(
           state <= READY;
         end
         READY: begin
-          if (begin_read) begin
+          if (b_start) begin
             state <= READ;
-          end else if (b_start) begin
-            state <= IDLE;
           end
         end
       endcase
@@ -214,6 +216,7 @@ module sova_dly #(
     if (!rst) begin
       assert (avail < AVAIL_LIMIT) else $error("sova_dly: array B is %0d pairs behind", avail);
       assert (stored < 10'(512 - STEPS)) else $error("sova_dly: %0d pairs stored, the line is overwritten", stored);
+      assert (!(b_start && stored < 10'(STEPS))) else $error("sova_dly: next pairs not stored at b_start");
     end
   end
 
