@@ -223,7 +223,10 @@ the fifth bit. We set DELAY_STEPS to 180, which gives 13 cycles of margin in eve
 top-level testbench, including the runs at 6 pairs in 12, where acceptance follows array A's
 frames. ``sova_pcu`` asserts the order on every ``b_start``.
 
-The other stages of the latency belong to array B, the path compare and the release. With
-DELAY_STEPS = 180 the segments were measured ready at 253 steps at the full rate and 257 steps at
-6 pairs in 12, so LATENCY_STEPS must be at least 258. At 2.4 cycles a step this is 622 cycles
-including the release, within the 640-cycle limit.
+The other stages of the latency belong to array B, the path compare and the release. When the
+input buffer fills at 6 pairs in 12, pairs are accepted faster than 5 in 12 for a while, and array
+B, which cannot start more often than every ITER cycles, falls up to 15 cycles behind its pairs,
+as array A does. With DELAY_STEPS = 180 the top-level testbench passes every run from
+LATENCY_STEPS = 256 on. The overrun run is the one that sets this figure, and all other runs pass
+from 251. At 2.4 cycles a step 256 steps are 617 cycles including the release, within the
+640-cycle limit.
