@@ -28,7 +28,7 @@ package sova_pkg;
 
   // LATENCY
   localparam int DELAY_STEPS = 180;              // delay line, in steps
-  localparam int LATENCY_STEPS = 251;            // bit k leaves after pair k + LATENCY_STEPS
+  localparam int LATENCY_STEPS = 257;            // bit k leaves after pair k + LATENCY_STEPS
   localparam int RELEASE_CYCLES = 2;             // cycles from that pair's edge to dec_valid
 
   function automatic int iter_cycles(input int npair);

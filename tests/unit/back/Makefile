@@ -12,14 +12,18 @@ SOURCES := $(RTL)/sova_pkg.sv $(RTL)/sova_acs_pkg.sv $(RTL)/sova_clock_gate.sv \
 # RATE, GAPS AND ML TIMING
 # Gaps every 83 pairs fall on every alignment modulo 80 (segments of 16, iterations of 5), and
 # gap lengths of 400 to 411 cycles move the bursts through every phase of the 12-cycle frame.
+# The overrun runs send a pair every cycle in bursts, and only the pairs that the input
+# buffer would accept reach the units.
 RUNS_4 := "+rate=full +pairs=7000 +gap_every=83 +gap_cycles=400 +seed=1" \
           "+rate=full +pairs=7000 +gap_every=83 +gap_cycles=407 +ml=late +seed=2" \
           "+rate=full +pairs=4000 +ml=late +clear_every=1500 +seed=3" \
           "+rate=even +pairs=4000 +gap_every=37 +gap_cycles=170 +clear_every=2100 +seed=4" \
           "+rate=random +pairs=5000 +gap_every=53 +gap_cycles=900 +ml=late +seed=5" \
-          "+rate=slow +pairs=1200 +seed=6"
-RUNS_2 := "+rate=full +pairs=4000 +gap_every=83 +gap_cycles=403 +seed=7" \
-          "+rate=random +pairs=2000 +ml=late +seed=8"
+          "+rate=slow +pairs=1200 +seed=6" \
+          "+rate=overrun +pairs=4000 +burst=45 +gap_cycles=104 +seed=7"
+RUNS_2 := "+rate=full +pairs=4000 +gap_every=83 +gap_cycles=403 +seed=8" \
+          "+rate=random +pairs=2000 +ml=late +seed=9" \
+          "+rate=overrun +pairs=2000 +burst=90 +gap_cycles=300 +seed=10"
 
 .PHONY: all run clean
 

@@ -12,7 +12,8 @@ module sova_back_tb;
 
   // RUN SETTINGS
   int    pairs = 3000;
-  string rate = "full";                          // full, even, random or slow
+  string rate = "full";                          // full, even, random, slow or overrun
+  int    overrun_burst = 60;
   int    gap_every = 0;                          // a long gap after every gap_every-th pair
   int    gap_cycles = 400;
   string ml_timing = "early";                    // early, or late: just before array B needs them
@@ -286,6 +287,10 @@ module sova_back_tb;
   // 5 pairs in any ITER consecutive cycles.
   task automatic build_schedule();
     int wish;
+    if (rate == "overrun") begin
+      build_overrun();
+      return;
+    end
     wish = 20;
     for (int k = 0; k < pairs; k++) begin
       int at;
@@ -308,6 +313,40 @@ module sova_back_tb;
         at = schedule[k - 5] + ITER;
       end
       schedule[k] = at;
+    end
+  endtask
+
+  // A source that sends one pair a cycle in bursts of overrun_burst cycles. The pairs that the
+  // input stage accepts follow its rule: a pair is dropped while 10 wait, and array A takes five
+  // once five wait and ITER cycles have passed since its last start.
+  task automatic build_overrun();
+    int waiting;
+    int age;
+    bit start;
+    int at;
+    int k;
+    waiting = 0;
+    age = ITER;
+    start = 1'b0;
+    at = 20;
+    k = 0;
+    while (k < pairs) begin
+      bit send;
+      bit take;
+      int waiting_next;
+      int age_next;
+      send = ((at - 20) % (overrun_burst + gap_cycles)) < overrun_burst;
+      take = send && waiting < 10;
+      if (take) begin
+        schedule[k] = at;
+        k++;
+      end
+      waiting_next = waiting + int'(take) - (start ? 5 : 0);
+      age_next = start ? 1 : (age == ITER) ? age : age + 1;
+      start = waiting_next >= 5 && age_next == ITER;
+      waiting = waiting_next;
+      age = age_next;
+      at++;
     end
   endtask
 
@@ -508,6 +547,7 @@ module sova_back_tb;
     void'($value$plusargs("rate=%s", rate));
     void'($value$plusargs("gap_every=%d", gap_every));
     void'($value$plusargs("gap_cycles=%d", gap_cycles));
+    void'($value$plusargs("burst=%d", overrun_burst));
     void'($value$plusargs("ml=%s", ml_timing));
     void'($value$plusargs("clear_every=%d", clear_every));
     void'($value$plusargs("seed=%d", seed));
