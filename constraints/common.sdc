@@ -19,6 +19,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# The fakeram has a single typical view, so its own delays carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+# As above, late.
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
 # TEST MODE
 # The flow leaves scan_en and scan_mode free, so that repair sees shift paths too.

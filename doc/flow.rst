@@ -1,0 +1,273 @@
+================
+sova_dec flow
+================
+
+The block is built with OpenROAD-flow-scripts (ORFS) on a seven-metal copy of ASAP7. ORFS runs
+the stages, and our own hooks place the macros and pins, build the power grid and insert scan.
+Every stage is a make target at the repository root and leaves its database under
+``build/flow/results/asap7/sova_dec/main/``.
+
+==============  ===========================================  ===============================
+target          what it runs                                 database
+==============  ===========================================  ===============================
+``platform``    ``scripts/platform/build_platform.py``       ``build/platform/asap7_7m/``
+``synth``       Yosys at the slow corner                     ``1_synth.odb``
+``floorplan``   core size, pins, scan flops, macros, grid    ``2_floorplan.odb``
+``place``       timing-driven placement, chain stitching     ``3_place.odb``
+``early``       ``signoff run --early`` on the placed block  ``build/signoff/sova_dec.early``
+``checks``      floorplan and scan targets, feeds, grid DRC  reports under ``build/flow/``
+==============  ===========================================  ===============================
+
+``cts``, ``route`` and ``final`` call the ORFS stages of the same names. The flow uses 6 threads
+(``NUM_CORES``), and ``FLOW_VARIANT`` selects the build folder.
+
+Technology set-up
+=================
+
+``make platform`` copies ``$FLOW_HOME/platforms/asap7`` to ``build/platform/asap7_7m`` and removes
+the layers above M7:
+
+- the technology LEF loses M8, M9, V7 and V8, the vias and via rules that use them (VIA78,
+  VIA89, M8_M7, M9_M8), and also V9, Pad, VIA9Pad and Pad_M9. V9 and Pad lie above M9, and left
+  alone V9 would become a cut from M7 to Pad that the kit does not have.
+- ``make_tracks.tcl`` loses the M8, M9 and Pad tracks, and ``setRC.tcl`` the V7 and V8 values.
+- ``rcx_patterns.rules`` goes from ten to seven layers: every pattern that names a layer above
+  M7 is dropped and ``LayerCount`` becomes 7.
+- ``config.mk`` and ``fastroute.tcl`` name no layer above M7 and stay as they are. The script
+  checks that ``MAX_ROUTING_LAYER`` is M7.
+
+Nothing is widened or added, so the kit's KLayout DRC deck still applies. The script stops with
+an error when a section it expects is missing. ``flow/config.mk`` points ``PLATFORM_DIR`` at the
+copy, and the sign-off configuration reads its technology LEF as ``platform.lef``.
+
+Synthesis
+=========
+
+Synthesis maps at the slow corner (``CORNER = WC``), and every later stage loads both corners
+(``CORNERS = slow fast``) with the fakeram Liberty in each list, because it has one view only.
+
+- ``ASAP7_USE_VT = LVT SLVT``. LVT comes first, so flops and clock buffers are LVT, and repair may
+  use SLVT. The specification allows SLVT on at most 28 % of the instances, which
+  ``check-floorplan`` counts after placement.
+- ``ADDER_MAP_FILE`` is empty and ``SYNTH_ARGS = -noabc``. The stock adder map builds carry chains
+  from FAx1 and HAxp5 cells, and ABC's generic pass ahead of mapping lengthens the add-compare-
+  select step, which is the block's critical loop.
+- ``DONT_USE_CELLS`` is set on make's command line, since the platform overwrites it in its own
+  ``config.mk``. It adds DFFHQx4 to the platform's list because DFFHQx4 has no scan twin.
+- The front end is slang (``SYNTH_HDL_FRONTEND = slang``), and the design is flattened.
+
+Core size
+=========
+
+The core is sized in the floorplan's first hook (``flow/core_size.tcl``) from the synthesized
+netlist. Cells and macros fill 46 % of the core, with the scan flops counted at their final size:
+
+.. math::
+
+   A_{core} = (A_{cells} + A_{scan} + A_{macros}) / 0.46
+
+A\ :sub:`scan` is the area that scan replacement adds (SDFHx1 is 0.3645 um2 against 0.2916 um2 for
+DFFHQNx1). The core is a 2:1 rectangle with the long side west to east, so its height is
+sqrt(A\ :sub:`core` / 2), rounded up to the 0.27 um row, and its width twice that, rounded up to
+the 0.054 um site. The die adds 1.08 um on every side (the flow's 1 um core margin rounded up to
+four rows), which holds the pins. The hook writes its figures to ``2_core_size.rpt``.
+
+The outline for the first netlist that reached the floorplan is in the runs table
+(``runs/README.rst``). The outline is fixed at RTL freeze.
+
+Floorplan
+=========
+
+Macros
+------
+
+``flow/macros.tcl`` finds the macros by master and instance name and places them as the
+specification's floorplan shows. All fakeram pins are on the macro's west edge (M4), so the
+orientation sets where its logic sits.
+
+=====================  =====================  ===========  ==========================================
+role                   found by               orientation  place
+=====================  =====================  ===========  ==========================================
+survivor S0, S1        fakeram7_128x64,       MY           south, west of the trace-back channel,
+                       name ``*surv*``                     stacked
+survivor S2, S3        as above               R0           south, east of the channel, stacked
+delay D0, D1           fakeram7_256x32        MY           south, from 0.60 of the core width or
+                                                           6 um past S2, 6 um apart
+competitor C0          fakeram7_128x64,       R0           south-east corner
+                       name ``*comp*``
+competitor C1          as above               MX           north-east corner
+=====================  =====================  ===========  ==========================================
+
+- The trace-back channel is 14 um wide and centred at 0.445 of the core width. All four
+  survivor pin edges face it, with the 2 um halos leaving 10 um of rows for the trace-back logic.
+- The delay macros face east into array B, each with 6 um in front of its pins.
+- C1 is mirrored about x, so that the address pins of both competitor banks sit towards the
+  ``dec_`` pins between them.
+- Every macro that touches the core edge is flush with it. The macros are placed FIRM, so the
+  flow's macro placer leaves them.
+
+Pins
+----
+
+``flow/pins.tcl`` places every port by name pattern, on the nearest track, and stops on a port
+that no pattern covers. ORFS's own pin placer then finds nothing to move.
+
+============================  =====  =====  ==============================================
+ports                         edge   layer  place
+============================  =====  =====  ==============================================
+``sym_*``                     west   M4     centred, 0.48 um apart
+``dec_*``                     east   M4     centred between C0 and C1, 0.48 um apart
+``rst_n``, ``clk``, ``hclk``  north  M5     centre of the edge, 1.92 um apart
+``ahb_*``                     north  M5     ending 4 um west of the centre, 0.384 um apart
+``scan_*``                    north  M5     starting 4 um east of the centre, 0.384 um apart
+============================  =====  =====  ==============================================
+
+Power grid
+==========
+
+``flow/pdn.tcl`` builds one core grid and a grid over each SRAM. No shape goes above M7.
+
+=====  ==========  ========  ========  =======================================
+layer  direction   width um  pitch um  note
+=====  ==========  ========  ========  =======================================
+M1     rails       0.018     0.54      follows the rows
+M2     rails       0.018     0.54      over M1
+M5     vertical    0.12      5.0       VDD and VSS 0.072 um apart
+M6     horizontal  0.288     10.0      VDD and VSS 0.096 um apart
+M7     vertical    0.544     10.0      VDD first, VSS 5 um east of it
+M5     vertical    0.12      2.5       over each SRAM, to its M4 supply bars
+=====  ==========  ========  ========  =======================================
+
+- M5 straps are 0.12 um, since the kit's deck rejects M5 widths that are even multiples of
+  24 nm, such as 0.096 um.
+- pdngen's default via arrays between M6 and M7 put the cuts 34 nm apart against the deck's
+  45 nm (V6.S.1-2-3). The M6 to M7 connection therefore has ``-cut_pitch {0.34 0.08}``.
+- The fakeram supply pins are M4 bars across the macro every 0.768 um. The SRAM grid's M5
+  straps cross all of them and join the core grid's M6.
+- The M7 straps are the block's supply pins for the hand-off.
+
+Feed model
+----------
+
+The package lands each rail on M7 on a 20 x 20 um grid. The VDD landings start on the first VDD
+strap and 0.5 um inside the south edge, and the VSS landings sit 5 um east of them (the VDD-to-VSS
+strap spacing) and 10 um north. Where a rail's last row or column lies more than 10 um inside a
+core edge, one more row at 0.5 um from that edge, or the outermost strap of that rail, is added.
+Every landing is then on a strap of its own rail and each rail is fed within 10 um of every core
+edge.
+
+``make feeds`` writes the landings to ``signoff/sova_dec.power.toml``, which the sign-off
+configuration includes as ``power.sources``. ``make check-feeds`` holds that file to the
+database and fails on a landing that is off its rail's M7 strap or on a rail that is fed further
+than 10 um from an edge. Its self-test moves one landing between two straps and must see the
+check fail.
+
+Early grid DRC
+--------------
+
+``make check-grid`` strips the floorplan to its macros and supply nets, streams it to GDS and runs
+the flow's KLayout deck (``drc/asap7.lydrc``) on windows of 10 um. The windows cover the south,
+middle and north rows and the west and east columns, which holds every macro edge, every
+corner and a full period of each strap layer. The deck runs flat on each window, because on the
+whole die it had not finished after 30 minutes.
+
+Any marker fails the check, except those of the via-width rules Vn.Mn+1.AUX.2, which want a cut
+exactly as wide as the wire above it. That holds only on minimum-width wires, and every via
+array under a supply strap breaks it, in stock blocks too. Those markers are printed as notes.
+
+Scan
+====
+
+Scan is inserted by our own odb scripts, since OpenROAD's DFT commands fail on ASAP7.
+
+- ``flow/scan_replace.tcl`` runs at the end of the floorplan. Every DFFHQN and DFFLQN becomes the
+  SDFH or SDFL of the same drive, rebuilt under its own name with the same nets, and SE joins
+  ``scan_en``. The ``rst_n`` synchronizer stays unscanned: its first flop (the only one with an
+  asynchronous reset) and the flops that follow it directly.
+- ``flow/scan_stitch.tcl`` runs after global placement. Each flop's clock is followed back
+  through buffers and clock gates to its port. The 7 ``clk`` chains take equal shares of the
+  ``clk`` flops in slices from west to east, and the ``hclk`` flops form chain 7. Within a slice
+  the order is a nearest-neighbour tour from the chain's ``scan_in`` pin, with falling-edge
+  flops first.
+- A flop with a register of the other domain in its data cone, whose output reaches exactly one
+  register, is a synchronizer's first stage. Its later stages always follow it in the chain, so
+  no chain ends on a first stage and a first stage feeds no other flop.
+- SDFH has only QN, so every link inverts. The chain order is written to ``3_scan_chains.rpt``
+  for the shift simulation.
+- The RTL ties ``scan_out`` low. The stitch script replaces each tie with an AND2 of
+  ``scan_mode`` and the chain's last flop, so ``scan_out`` stays 0 while ``scan_mode`` is low.
+
+Constraints
+===========
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` set the mode's periods and scan levels
+and read ``constraints/common.sdc``, which is arranged by clock and then by interface. Times
+are in ps and capacitances in fF. The flow reads ``flow/sova_dec.sdc``, the functional periods
+with ``scan_en`` and ``scan_mode`` left free, so that repair sees the shift paths for hold.
+
+=========  ==========  ===========  ================  ==============
+clock      func (ps)   shift (ps)   setup unc. (ps)   hold unc. (ps)
+=========  ==========  ===========  ================  ==============
+``clk``    1250        10000        38                8
+``hclk``   2500        10000        75                8
+=========  ==========  ===========  ================  ==============
+
+==========================  ======  =====================  ===========
+ports                       clock   input (max/min, ps)    output (ps)
+==========================  ======  =====================  ===========
+``sym_*``                   clk     500 / 0                
+``dec_*``                   clk                            560 / 0
+``ahb_*``                   hclk    1250 / 0               1250 / 0
+``scan_in[0..6]``, out      clk     1250 / 0               1250 / 0
+``scan_in[7]``, out         hclk    1250 / 0               1250 / 0
+``scan_en``, ``scan_mode``  both    1250 / 0
+==========================  ======  =====================  ===========
+
+Every input is driven by BUFx2_ASAP7_75t_L and every output sees 10 fF. Port delays count from
+the mean clock arrival at the registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so
+the same file serves before and after the clock tree. With ``::clock_tree_built`` set it also
+propagates the clocks. Cells and nets are derated by 5 % early and late.
+
+Exceptions
+----------
+
+- ``scan_en`` and ``scan_mode`` are held at 0 in ``func`` and at 1 in ``shift``.
+- The fakeram cells are derated by 10 % each way, since their Liberty has a single typical view.
+- ``rst_n`` has no input delay. Its paths to the reset synchronizer's first flop are bounded by
+  ``set_max_delay`` of one core period, with the clock latency ignored, and it has no hold check,
+  because its release is resynchronized.
+- Paths from ``clk`` to ``hclk`` and back are bounded by ``set_max_delay -ignore_clock_latency``
+  of one core period, and have no hold check. Only the handshakes cross, with their data held,
+  so the bound keeps the data settled before the synchronized request arrives. There is no clock
+  group and no full false path.
+- In the flow's SDC only, the scan ports lose their setup checks and keep hold. They switch only
+  in shift, where the shift mode times them at 10 ns, and their 1.25 ns budgets cannot be met at
+  the functional period.
+
+Placement
+=========
+
+Global placement is timing-driven and routability-driven at the 1.25 ns clock from the first
+run, with a target density of 0.62. The placer's timing repair, the resizer at the end of
+placement and the detailed placer are ORFS's own. Hold is not repaired before the clock tree.
+
+Checks
+======
+
+``make checks`` runs the project's own checks, each of which exits non-zero on any miss.
+
+=========================  ================================================================
+target                     holds the design to
+=========================  ================================================================
+``check-floorplan``        utilization 0.46 +- 0.01 at the floorplan, 2:1 outline, macro count,
+                           roles, orientation, flush edges and 5 um channels, pin edges and
+                           layers, 8 chains (7 on ``clk``, 1 on ``hclk``, one domain each,
+                           ending on their own ``scan_out``, within 2 flops of each other),
+                           every scan flop on a chain, SLVT at most 28 % of instances,
+                           routing layers M2 to M7 and no supply shape above M7
+``check-floorplan-test``   the above must fail on a floorplan with one survivor bank turned
+``check-feeds``            every landing on an M7 strap of its rail, each rail within 10 um of
+                           every edge, and the self-test
+``check-grid``             the grid's KLayout DRC, as described above
+``early``                  sign-off's early checks of the SDC, exceptions and taps, both modes
+=========================  ================================================================
