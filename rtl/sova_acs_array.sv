@@ -61,6 +61,43 @@ module sova_acs_array #(
     iteration_valid <= iteration_valid_next;
   end
 
+  // SCHEDULE BY PHASE
+  // The package tables are read at elaboration only. Every lane gets its own
+  // small table indexed by the phase, which keeps the decoders small.
+  function automatic logic [6*ITER-1:0] butterfly_column(input int stage, input int lane);
+    logic [6*ITER-1:0] column;
+    for (int index = 0; index < ITER; index++) begin
+      column[6 * index +: 6] = 6'(sova_acs_pkg::butterfly(NPAIR, stage, index, lane));
+    end
+    return column;
+  endfunction
+
+  function automatic logic [2*ITER-1:0] tap_column(input int stage, input int lane, input int entry);
+    logic [2*ITER-1:0] column;
+    int tap;
+    for (int index = 0; index < ITER; index++) begin
+      tap = sova_acs_pkg::tap_use(NPAIR, stage, index, lane, entry);
+      column[2 * index +: 2] = {tap == 1, tap == 0};
+    end
+    return column;
+  endfunction
+
+  function automatic logic [ITER-1:0] older_column(input int stage);
+    logic [ITER-1:0] column;
+    for (int index = 0; index < ITER; index++) begin
+      column[index] = sova_acs_pkg::older(NPAIR, stage, index) != 0;
+    end
+    return column;
+  endfunction
+
+  function automatic logic [4*ITER-1:0] row_column();
+    logic [4*ITER-1:0] column;
+    for (int index = 0; index < ITER; index++) begin
+      column[4 * index +: 4] = {1'(sova_acs_pkg::part_at(NPAIR, index)), 3'(sova_acs_pkg::row_at(NPAIR, index))};
+    end
+    return column;
+  endfunction
+
   // STEP PAIRS
   // Stage s keeps the pair of step 5n+s from two cycles before its first
   // butterfly to the end of its window, which for the later stages runs into
@@ -70,20 +107,30 @@ module sova_acs_array #(
 
   always_ff @(posedge clk) begin
     if (frame_edge) begin
-      for (int stage = 1; stage < 5; stage++) begin
-        pair_hold[stage] <= pairs[11 * stage +: 10];
-      end
+      pair_hold <= {pairs[53:44], pairs[42:33], pairs[31:22], pairs[20:11]};
       step_pair[0] <= pairs[9:0];
     end
-    for (int stage = 1; stage < 5; stage++) begin
-      if (phase == PHASE_W'(sova_acs_pkg::pair_load(NPAIR, stage))) begin
+  end
+
+  for (genvar stage = 1; stage < 5; stage++) begin : pair_loads
+    localparam int LOAD = sova_acs_pkg::pair_load(NPAIR, stage);
+
+    always_ff @(posedge clk) begin
+      if (phase == PHASE_W'(LOAD)) begin
         step_pair[stage] <= pair_hold[stage];
       end
     end
   end
 
   // BRANCH METRICS
-  logic [4:0][3:0][4:0]      branch;
+  // Each lane gets the two metrics of its next butterfly one cycle ahead, so
+  // that the ACS adds a registered value. The code bits of butterfly j for
+  // input bit 0 from state 2j are c0 = j4^j3^j2 and c1 = j3^j2^j0.
+  function automatic logic [1:0] code_label(input logic [4:0] j);
+    return {j[3] ^ j[2] ^ j[0], j[4] ^ j[3] ^ j[2]};
+  endfunction
+
+  logic [4:0][3:0][4:0]       branch;
   logic [4:0][NPAIR-1:0][4:0] branch_same;
   logic [4:0][NPAIR-1:0][4:0] branch_cross;
 
@@ -92,21 +139,21 @@ module sova_acs_array #(
       .pair   ({1'b0, step_pair[stage]}),
       .branch (branch[stage])
     );
-  end
 
-  // Code bits of butterfly j for input bit 0 from state 2j are
-  // c0 = j4^j3^j2 and c1 = j3^j2^j0.
-  function automatic logic [1:0] code_label(input int butterfly);
-    logic [4:0] j;
-    j = 5'(butterfly);
-    return {j[3] ^ j[2] ^ j[0], j[4] ^ j[3] ^ j[2]};
-  endfunction
+    for (genvar lane = 0; lane < NPAIR; lane++) begin : lanes
+      localparam logic [6*ITER-1:0] BUTTERFLIES = butterfly_column(stage, lane);
 
-  always_ff @(posedge clk) begin
-    for (int stage = 0; stage < 5; stage++) begin
-      for (int lane = 0; lane < NPAIR; lane++) begin
-        branch_same[stage][lane] <= branch[stage][code_label(sova_acs_pkg::butterfly(NPAIR, stage, int'(phase_next), lane))];
-        branch_cross[stage][lane] <= branch[stage][~code_label(sova_acs_pkg::butterfly(NPAIR, stage, int'(phase_next), lane))];
+      logic [19:0] words;
+      logic [1:0]  label_same;
+      logic [1:0]  label_cross;
+
+      assign words = branch[stage];
+      assign label_same = code_label(BUTTERFLIES[6 * phase_next +: 5]);
+      assign label_cross = ~label_same;
+
+      always_ff @(posedge clk) begin
+        branch_same[stage][lane] <= words[5 * label_same +: 5];
+        branch_cross[stage][lane] <= words[5 * label_cross +: 5];
       end
     end
   end
@@ -115,14 +162,17 @@ module sova_acs_array #(
   // Stage 0 of iteration 0 reads zero metrics, by selecting no tap.
   logic [4:0][NPAIR-1:0][1:0][1:0] select;
 
-  always_ff @(posedge clk) begin
-    for (int stage = 0; stage < 5; stage++) begin
-      for (int lane = 0; lane < NPAIR; lane++) begin
-        for (int entry = 0; entry < 2; entry++) begin
-          for (int tap = 0; tap < 2; tap++) begin
-            select[stage][lane][entry][tap] <= sova_acs_pkg::tap_use(NPAIR, stage, int'(phase_next), lane, entry) == tap
-                                               && (stage != 0 || iteration_valid_next[1]);
-          end
+  for (genvar stage = 0; stage < 5; stage++) begin : selects
+    for (genvar lane = 0; lane < NPAIR; lane++) begin : lanes
+      for (genvar entry = 0; entry < 2; entry++) begin : entries
+        localparam logic [2*ITER-1:0] TAPS = tap_column(stage, lane, entry);
+
+        logic source_valid;
+
+        assign source_valid = stage != 0 || iteration_valid_next[1];
+
+        always_ff @(posedge clk) begin
+          select[stage][lane][entry] <= TAPS[2 * phase_next +: 2] & {2{source_valid}};
         end
       end
     end
@@ -172,10 +222,19 @@ module sova_acs_array #(
   logic [4:0][NPAIR-1:0][1:0]      decision_q;
   logic [4:0][NPAIR-1:0][1:0][5:0] delta_q;
 
-  always_comb begin
-    for (int stage = 0; stage < 5; stage++) begin
-      busy[stage] = sova_acs_pkg::butterfly(NPAIR, stage, int'(phase), 0) >= 0;
-      stage_valid[stage] = busy[stage] && iteration_valid[sova_acs_pkg::older(NPAIR, stage, int'(phase))];
+  for (genvar stage = 0; stage < 5; stage++) begin : outputs
+    localparam logic [ITER-1:0] OLDER = older_column(stage);
+    localparam logic [6*ITER-1:0] IDLE = butterfly_column(stage, 0);
+
+    assign busy[stage] = !IDLE[6 * phase + 5];
+    assign stage_valid[stage] = busy[stage] && iteration_valid[OLDER[phase]];
+
+    for (genvar lane = 0; lane < NPAIR; lane++) begin : lanes
+      localparam logic [6*ITER-1:0] BUTTERFLIES = butterfly_column(stage, lane);
+
+      always_ff @(posedge clk) begin
+        butterfly_q[stage][lane] <= BUTTERFLIES[6 * phase +: 5];
+      end
     end
   end
 
@@ -184,11 +243,6 @@ module sova_acs_array #(
       valid_q <= '0;
     end else begin
       valid_q <= stage_valid;
-    end
-    for (int stage = 0; stage < 5; stage++) begin
-      for (int lane = 0; lane < NPAIR; lane++) begin
-        butterfly_q[stage][lane] <= 5'(sova_acs_pkg::butterfly(NPAIR, stage, int'(phase), lane));
-      end
     end
     decision_q <= decision;
     delta_q <= delta;
@@ -205,8 +259,9 @@ module sova_acs_array #(
   logic       part;
   logic       row_write;
 
-  assign row = 3'(sova_acs_pkg::row_at(NPAIR, int'(phase)));
-  assign part = 1'(sova_acs_pkg::part_at(NPAIR, int'(phase)));
+  localparam logic [4*ITER-1:0] ROWS = row_column();
+
+  assign {part, row} = ROWS[4 * phase +: 4];
   assign row_valid = stage_valid[4] && int'(part) == 4 / NPAIR - 1;
 
   sova_reu #(.NPAIR(NPAIR)) u_reu (

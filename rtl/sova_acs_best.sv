@@ -7,7 +7,7 @@ module sova_acs_best #(
   input  logic                          valid,       // the metrics below are end metrics of a valid iteration
   input  logic                          first,       // first cycle of the iteration's last stage
   input  logic                          last,
-  input  logic [NPAIR-1:0][1:0][9:0]    metric,      // lane, output
+  input  logic [NPAIR-1:0][1:0][9:0]    metric,      // lane, side
   input  logic [NPAIR-1:0][4:0]         butterfly,
   output logic                          best_valid,  // registered, not yet qualified
   output logic [5:0]                    best_state
@@ -16,45 +16,39 @@ module sova_acs_best #(
   localparam int COUNT = 2 * NPAIR;
   localparam int KEPT = COUNT / 4;     // candidates left after the first cycle
 
-  typedef struct packed {
-    logic [9:0] metric;
-    logic [5:0] state;
-  } candidate_t;
-
-  // Ties go to the lower state. The modulo compare is exact because the
-  // metrics of one step lie within 180 of each other.
-  function automatic candidate_t better(input candidate_t a, input candidate_t b);
+  // A candidate is {metric, state}. Ties go to the lower state. The modulo
+  // compare is exact because the metrics of one step lie within 180 of each
+  // other.
+  function automatic logic [15:0] better(input logic [15:0] a, input logic [15:0] b);
     logic [9:0] difference;
-    difference = a.metric - b.metric;
-    if (difference[9] || (difference == 10'd0 && a.state < b.state))
+    difference = a[15:6] - b[15:6];
+    if (difference[9] || (difference == 10'd0 && a[5:0] < b[5:0]))
       return a;
     return b;
   endfunction
 
   // FIRST CYCLE, FOUR TO ONE
-  candidate_t entry [COUNT];
-  candidate_t pair_best [COUNT / 2];
-  candidate_t quad_best [KEPT];
+  logic [COUNT-1:0][15:0]   entry;
+  logic [COUNT/2-1:0][15:0] pair_best;
+  logic [KEPT-1:0][15:0]    quad_best;
 
-  always_comb begin
-    for (int lane = 0; lane < NPAIR; lane++) begin
-      for (int side = 0; side < 2; side++) begin
-        entry[2 * lane + side].metric = metric[lane][side];
-        entry[2 * lane + side].state = {1'(side), butterfly[lane]};
-      end
-    end
-    for (int index = 0; index < COUNT / 2; index++) begin
-      pair_best[index] = better(entry[2 * index], entry[2 * index + 1]);
-    end
-    for (int index = 0; index < KEPT; index++) begin
-      quad_best[index] = better(pair_best[2 * index], pair_best[2 * index + 1]);
-    end
+  for (genvar lane = 0; lane < NPAIR; lane++) begin : entries
+    assign entry[2 * lane] = {metric[lane][0], 1'b0, butterfly[lane]};
+    assign entry[2 * lane + 1] = {metric[lane][1], 1'b1, butterfly[lane]};
   end
 
-  candidate_t kept [KEPT];
-  logic       kept_valid;
-  logic       kept_first;
-  logic       kept_last;
+  for (genvar index = 0; index < COUNT / 2; index++) begin : pairs
+    assign pair_best[index] = better(entry[2 * index], entry[2 * index + 1]);
+  end
+
+  for (genvar index = 0; index < KEPT; index++) begin : quads
+    assign quad_best[index] = better(pair_best[2 * index], pair_best[2 * index + 1]);
+  end
+
+  logic [KEPT-1:0][15:0] kept;
+  logic                  kept_valid;
+  logic                  kept_first;
+  logic                  kept_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -68,17 +62,17 @@ module sova_acs_best #(
   end
 
   // SECOND CYCLE, RUNNING MINIMUM
-  candidate_t cycle_best;
-  candidate_t running;
-  candidate_t running_next;
+  logic [15:0] cycle_best;
+  logic [15:0] running;
+  logic [15:0] running_next;
 
-  always_comb begin
-    cycle_best = kept[0];
-    for (int index = 1; index < KEPT; index++) begin
-      cycle_best = better(cycle_best, kept[index]);
-    end
-    running_next = kept_first ? cycle_best : better(cycle_best, running);
+  if (KEPT == 2) begin : two
+    assign cycle_best = better(kept[0], kept[1]);
+  end else begin : one
+    assign cycle_best = kept[0];
   end
+
+  assign running_next = kept_first ? cycle_best : better(cycle_best, running);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -88,7 +82,7 @@ module sova_acs_best #(
     end
     running <= running_next;
     if (kept_last) begin
-      best_state <= running_next.state;
+      best_state <= running_next[5:0];
     end
   end
 

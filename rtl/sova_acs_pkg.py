@@ -170,19 +170,25 @@ def survivor_map(orders):
 
 # OUTPUT
 
-def sv_array(values):
+FIELD = 6                # table field width, all ones stands for -1
+
+
+def flatten(values):
     if isinstance(values, list):
-        return "'{" + ", ".join(sv_array(v) for v in values) + "}"
-    return str(values)
+        return [x for v in values for x in flatten(v)]
+    return [values]
 
 
-def sv_block(values, indent, width=100):
-    """Assignment pattern, one line per element that does not fit on one line."""
-    flat = sv_array(values)
-    if len(indent) + len(flat) + 1 <= width or not isinstance(values, list):
-        return indent + flat
-    inner = [sv_block(v, indent + "  ", width) for v in values]
-    return indent + "'{\n" + ",\n".join(inner) + "\n" + indent + "}"
+def sv_table(name, values, group):
+    """Packed table listed in index order, so that entry i of n is name[FIELD * (n - 1 - i) +: FIELD]."""
+    fields = [f"{FIELD}'d{(1 << FIELD) - 1 if v < 0 else v}" for v in flatten(values)]
+    assert all(v < (1 << FIELD) - 1 for v in flatten(values))
+    lines = [f"  localparam logic [{FIELD * len(fields) - 1}:0] {name} = {{"]
+    for start in range(0, len(fields), group):
+        tail = "," if start + group < len(fields) else ""
+        lines.append("    " + ", ".join(fields[start:start + group]) + tail)
+    lines.append("  };")
+    return "\n".join(lines)
 
 
 def tables(npair, time, order):
@@ -242,58 +248,68 @@ def generate(schedules):
     put("")
     put("  // Do not edit: run python3 rtl/sova_acs_pkg.py from the repository root.")
     put("")
+    put(f"  localparam int FIELD_W = {FIELD};")
+    put("")
     for npair in SIZES:
         time, order = schedules[npair]
         t = tables(npair, time, order)
         period = iter_cycles(npair)
         put(f"  // NPAIR = {npair}, {period} CYCLES")
-        put(f"  localparam int BUTTERFLY_{npair} [5][{period}][{npair}] =")
-        put(sv_block(t["butterfly"], "    ") + ";")
-        put(f"  localparam int OLDER_{npair} [5][{period}] =")
-        put(sv_block(t["older"], "    ") + ";")
-        put(f"  localparam int TAP_COUNT_{npair} [5][{npair}][2] =")
-        put(sv_block(t["tap_count"], "    ") + ";")
-        put(f"  localparam int TAP_LANE_{npair} [5][{npair}][2][2] =")
-        put(sv_block(t["tap_lane"], "    ") + ";")
-        put(f"  localparam int TAP_SIDE_{npair} [5][{npair}][2][2] =")
-        put(sv_block(t["tap_side"], "    ") + ";")
-        put(f"  localparam int TAP_DELAY_{npair} [5][{npair}][2][2] =")
-        put(sv_block(t["tap_delay"], "    ") + ";")
-        put(f"  localparam int TAP_USE_{npair} [5][{period}][{npair}][2] =")
-        put(sv_block(t["tap_use"], "    ") + ";")
-        put(f"  localparam int CHAIN_{npair} [5][{npair}][2] =")
-        put(sv_block(t["chain"], "    ") + ";")
-        put(f"  localparam int PAIR_LOAD_{npair} [5] = {sv_array(t['pair_load'])};")
-        put(f"  localparam int FIRST_{npair} [5] = {sv_array([t['first'][s] % period for s in range(STAGES)])};")
-        put(f"  localparam int LAST_{npair} [5] = {sv_array([t['last'][s] % period for s in range(STAGES)])};")
-        put(f"  localparam int ROW_{npair} [{period}] = {sv_array(t['row'])};")
-        put(f"  localparam int PART_{npair} [{period}] = {sv_array(t['part'])};")
+        put(sv_table(f"BUTTERFLY_{npair}", t["butterfly"], npair))
+        put(sv_table(f"OLDER_{npair}", t["older"], period))
+        put(sv_table(f"TAP_COUNT_{npair}", t["tap_count"], 2 * npair))
+        put(sv_table(f"TAP_LANE_{npair}", t["tap_lane"], 4 * npair))
+        put(sv_table(f"TAP_SIDE_{npair}", t["tap_side"], 4 * npair))
+        put(sv_table(f"TAP_DELAY_{npair}", t["tap_delay"], 4 * npair))
+        put(sv_table(f"TAP_USE_{npair}", t["tap_use"], 2 * npair))
+        put(sv_table(f"CHAIN_{npair}", t["chain"], 2 * npair))
+        put(sv_table(f"PAIR_LOAD_{npair}", t["pair_load"], 5))
+        put(sv_table(f"FIRST_{npair}", [t["first"][s] % period for s in range(STAGES)], 5))
+        put(sv_table(f"LAST_{npair}", [t["last"][s] % period for s in range(STAGES)], 5))
+        put(sv_table(f"ROW_{npair}", t["row"], period))
+        put(sv_table(f"PART_{npair}", t["part"], period))
         put("")
+    # Each accessor gives the shape of its table, outermost index first.
     accessors = [
-        ("butterfly", "input int stage, input int phase, input int lane", "BUTTERFLY_{n}[stage][phase][lane]"),
-        ("older", "input int stage, input int phase", "OLDER_{n}[stage][phase]"),
-        ("tap_count", "input int stage, input int lane, input int entry", "TAP_COUNT_{n}[stage][lane][entry]"),
-        ("tap_lane", "input int stage, input int lane, input int entry, input int tap",
-         "TAP_LANE_{n}[stage][lane][entry][tap]"),
-        ("tap_side", "input int stage, input int lane, input int entry, input int tap",
-         "TAP_SIDE_{n}[stage][lane][entry][tap]"),
-        ("tap_delay", "input int stage, input int lane, input int entry, input int tap",
-         "TAP_DELAY_{n}[stage][lane][entry][tap]"),
-        ("tap_use", "input int stage, input int phase, input int lane, input int entry",
-         "TAP_USE_{n}[stage][phase][lane][entry]"),
-        ("chain_length", "input int stage, input int lane, input int side", "CHAIN_{n}[stage][lane][side]"),
-        ("pair_load", "input int stage", "PAIR_LOAD_{n}[stage]"),
-        ("first_phase", "input int stage", "FIRST_{n}[stage]"),
-        ("last_phase", "input int stage", "LAST_{n}[stage]"),
-        ("row_at", "input int phase", "ROW_{n}[phase]"),
-        ("part_at", "input int phase", "PART_{n}[phase]"),
+        ("butterfly", ["stage", "phase", "lane"], lambda n: [5, iter_cycles(n), n]),
+        ("older", ["stage", "phase"], lambda n: [5, iter_cycles(n)]),
+        ("tap_count", ["stage", "lane", "entry"], lambda n: [5, n, 2]),
+        ("tap_lane", ["stage", "lane", "entry", "tap"], lambda n: [5, n, 2, 2]),
+        ("tap_side", ["stage", "lane", "entry", "tap"], lambda n: [5, n, 2, 2]),
+        ("tap_delay", ["stage", "lane", "entry", "tap"], lambda n: [5, n, 2, 2]),
+        ("tap_use", ["stage", "phase", "lane", "entry"], lambda n: [5, iter_cycles(n), n, 2]),
+        ("chain_length", ["stage", "lane", "side"], lambda n: [5, n, 2]),
+        ("pair_load", ["stage"], lambda n: [5]),
+        ("first_phase", ["stage"], lambda n: [5]),
+        ("last_phase", ["stage"], lambda n: [5]),
+        ("row_at", ["phase"], lambda n: [iter_cycles(n)]),
+        ("part_at", ["phase"], lambda n: [iter_cycles(n)]),
     ]
+    table_names = {"chain_length": "CHAIN", "first_phase": "FIRST", "last_phase": "LAST", "row_at": "ROW",
+                   "part_at": "PART"}
     put("  // ACCESS BY SIZE")
-    for name, arguments, expression in accessors:
+    put("  function automatic int field(input logic [FIELD_W-1:0] value);")
+    put("    return &value ? -1 : int'(value);")
+    put("  endfunction")
+    put("")
+    for name, indices, shape in accessors:
+        table = table_names.get(name, name.upper())
+        arguments = ", ".join(f"input int {index}" for index in indices)
         put(f"  function automatic int {name}(input int npair, {arguments});")
-        put(f"    if (npair == 2)")
-        put(f"      return {expression.format(n=2)};")
-        put(f"    return {expression.format(n=4)};")
+        for npair in (2, 4):
+            sizes = shape(npair)
+            position = indices[0]
+            for index, size in zip(indices[1:], sizes[1:]):
+                position = f"({position}) * {size} + {index}" if " " in position else f"{position} * {size} + {index}"
+            count = 1
+            for size in sizes:
+                count *= size
+            select = f"{table}_{npair}[FIELD_W * ({count - 1} - ({position})) +: FIELD_W]"
+            if npair == 2:
+                put("    if (npair == 2)")
+                put(f"      return field({select});")
+            else:
+                put(f"    return field({select});")
         put("  endfunction")
         put("")
     put("  // The row map is a fixed permutation of the state bits, so these also serve at run time.")

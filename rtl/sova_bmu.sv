@@ -15,19 +15,20 @@ module sova_bmu (
   assign erase1 = pair[9];
 
   // DISTANCES TO 0 AND 1
-  logic [1:0][3:0] distance0;
-  logic [1:0][3:0] distance1;
+  logic [4:0] zero0;
+  logic [4:0] one0;
+  logic [4:0] zero1;
+  logic [4:0] one1;
 
-  assign distance0[0] = erase0 ? 4'd0 : soft0;
-  assign distance0[1] = erase0 ? 4'd0 : ~soft0;
-  assign distance1[0] = erase1 ? 4'd0 : soft1;
-  assign distance1[1] = erase1 ? 4'd0 : ~soft1;
+  assign zero0 = erase0 ? 5'd0 : {1'b0, soft0};
+  assign one0 = erase0 ? 5'd0 : {1'b0, ~soft0};
+  assign zero1 = erase1 ? 5'd0 : {1'b0, soft1};
+  assign one1 = erase1 ? 5'd0 : {1'b0, ~soft1};
 
   // SUMS
-  always_comb begin
-    for (int code = 0; code < 4; code++) begin
-      branch[code] = {1'b0, distance0[code & 1]} + {1'b0, distance1[code >> 1]};
-    end
-  end
+  assign branch[0] = zero0 + zero1;
+  assign branch[1] = one0 + zero1;
+  assign branch[2] = zero0 + one1;
+  assign branch[3] = one0 + one1;
 
 endmodule

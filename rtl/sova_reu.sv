@@ -30,15 +30,13 @@ module sova_reu #(
   logic [NPAIR-1:0][1:0][2:0] input3;
   logic [NPAIR-1:0][1:0][3:0] input4;
 
-  always_comb begin
-    for (int lane = 0; lane < NPAIR; lane++) begin
-      for (int side = 0; side < 2; side++) begin
-        vector0[lane][side] = decision[0][lane][side];
-        vector1[lane][side] = {decision[1][lane][side], input1[lane][decision[1][lane][side]]};
-        vector2[lane][side] = {decision[2][lane][side], input2[lane][decision[2][lane][side]]};
-        vector3[lane][side] = {decision[3][lane][side], input3[lane][decision[3][lane][side]]};
-        vector4[lane][side] = {decision[4][lane][side], input4[lane][decision[4][lane][side]]};
-      end
+  for (genvar lane = 0; lane < NPAIR; lane++) begin : lanes
+    for (genvar side = 0; side < 2; side++) begin : sides
+      assign vector0[lane][side] = decision[0][lane][side];
+      assign vector1[lane][side] = {decision[1][lane][side], decision[1][lane][side] ? input1[lane][1] : input1[lane][0]};
+      assign vector2[lane][side] = {decision[2][lane][side], decision[2][lane][side] ? input2[lane][1] : input2[lane][0]};
+      assign vector3[lane][side] = {decision[3][lane][side], decision[3][lane][side] ? input3[lane][1] : input3[lane][0]};
+      assign vector4[lane][side] = {decision[4][lane][side], decision[4][lane][side] ? input4[lane][1] : input4[lane][0]};
     end
   end
 
@@ -78,12 +76,14 @@ module sova_reu #(
   // SURVIVOR ROWS
   // Slot 2L+o of a row holds output o of lane L, where L counts the lanes of
   // both halves at NPAIR = 2.
-  always_ff @(posedge clk) begin
-    for (int part_index = 0; part_index < PARTS; part_index++) begin
-      if (part == 1'(part_index)) begin
-        for (int lane = 0; lane < NPAIR; lane++) begin
-          for (int side = 0; side < 2; side++) begin
-            row_data[5 * (2 * (part_index * NPAIR + lane) + side) +: 5] <= vector4[lane][side];
+  for (genvar part_index = 0; part_index < PARTS; part_index++) begin : parts
+    for (genvar lane = 0; lane < NPAIR; lane++) begin : lanes
+      for (genvar side = 0; side < 2; side++) begin : sides
+        localparam int SLOT = 2 * (part_index * NPAIR + lane) + side;
+
+        always_ff @(posedge clk) begin
+          if (part == 1'(part_index)) begin
+            row_data[5 * SLOT +: 5] <= vector4[lane][side];
           end
         end
       end

@@ -62,7 +62,24 @@ module tb_sova_acs_array;
     .best_state (best_state)
   );
 
+  // STIMULUS STATE
+  int          frames_given;
+  int          frame_cycle;
+  int          gap_left;
+  int          reset_left;
+  int          resets;
+  int          gaps;
+  int          back_to_back;
+  int          cycles;
+  int          next_reset;
+  bit          open_after_reset;
+  int          run_left;
+  int          run_kind;
+  logic [10:0] run_pair;
+
   // REFERENCE TRELLIS
+  int         failures;
+  int         checks;
   logic [9:0] metric [64];
   bit         decision_ref [MAX_STEPS][64];
   logic [5:0] delta_ref [MAX_STEPS][64];
@@ -163,8 +180,6 @@ module tb_sova_acs_array;
   endtask
 
   // CHECKER
-  int failures;
-  int checks;
   int stage_iteration [5];
   int stage_cycles [5];
   bit seen [5][32];
@@ -192,7 +207,12 @@ module tb_sova_acs_array;
     best_iteration = 0;
   endtask
 
+  // Control outputs must be known from the end of the first reset on, which
+  // only a four-state simulator can show.
   task automatic check_outputs();
+    if (cycles > 2 && $isunknown({st_valid, surv_we, best_valid})) begin
+      fail("unknown control output");
+    end
     for (int stage = 0; stage < 5; stage++) begin
       if (st_valid[stage]) begin
         int step;
@@ -204,6 +224,9 @@ module tb_sova_acs_array;
             int j;
             logic [1:0] decisions;
             logic [11:0] deltas;
+            if ($isunknown(st_bfly[(stage * NPAIR + lane) * 5 +: 5])) begin
+              fail($sformatf("stage %0d lane %0d butterfly index unknown", stage, lane));
+            end
             j = int'(st_bfly[(stage * NPAIR + lane) * 5 +: 5]);
             decisions = st_dec[(stage * NPAIR + lane) * 2 +: 2];
             deltas = st_delta[(stage * NPAIR + lane) * 12 +: 12];
@@ -212,11 +235,11 @@ module tb_sova_acs_array;
             end
             seen[stage][j] = 1'b1;
             checks++;
-            if (decisions[0] != decision_ref[step][j] || decisions[1] != decision_ref[step][j + 32]) begin
+            if (decisions[0] !== decision_ref[step][j] || decisions[1] !== decision_ref[step][j + 32]) begin
               fail($sformatf("step %0d butterfly %0d decisions %b, expected %b%b", step, j, decisions,
                              decision_ref[step][j + 32], decision_ref[step][j]));
             end
-            if (deltas[5:0] != delta_ref[step][j] || deltas[11:6] != delta_ref[step][j + 32]) begin
+            if (deltas[5:0] !== delta_ref[step][j] || deltas[11:6] !== delta_ref[step][j + 32]) begin
               fail($sformatf("step %0d butterfly %0d deltas %0d %0d, expected %0d %0d", step, j, deltas[5:0],
                              deltas[11:6], delta_ref[step][j], delta_ref[step][j + 32]));
             end
@@ -240,14 +263,14 @@ module tb_sova_acs_array;
       if (5 * row_iteration + 5 > steps_given) begin
         fail($sformatf("survivor row of iteration %0d before its pairs were given", row_iteration));
       end else begin
-        if (int'(surv_row) != row_expected) begin
+        if ($isunknown(surv_row) || int'(surv_row) != row_expected) begin
           fail($sformatf("iteration %0d row %0d, expected row %0d", row_iteration, surv_row, row_expected));
         end
         for (int slot = 0; slot < 8; slot++) begin
           int state;
           state = sova_acs_pkg::surv_state(row_expected, slot);
           checks++;
-          if (surv_data[5 * slot +: 5] != path_ref[row_iteration][state]) begin
+          if (surv_data[5 * slot +: 5] !== path_ref[row_iteration][state]) begin
             fail($sformatf("iteration %0d state %0d path %b, expected %b", row_iteration, state,
                            surv_data[5 * slot +: 5], path_ref[row_iteration][state]));
           end
@@ -264,7 +287,7 @@ module tb_sova_acs_array;
       checks++;
       if (row_iteration <= best_iteration) begin
         fail($sformatf("best state of iteration %0d before its rows", best_iteration));
-      end else if (best_state != best_ref[best_iteration]) begin
+      end else if (best_state !== best_ref[best_iteration]) begin
         fail($sformatf("iteration %0d best state %0d, expected %0d", best_iteration, best_state,
                        best_ref[best_iteration]));
       end
@@ -276,9 +299,6 @@ module tb_sova_acs_array;
   // Pairs come in runs of one kind: random soft values with erasures,
   // saturated values, or one repeated pair that drives the metrics round
   // their modulo range.
-  int run_left;
-  int run_kind;
-  logic [10:0] run_pair;
 
   function automatic logic [10:0] next_pair();
     logic [3:0] soft0;
@@ -311,16 +331,6 @@ module tb_sova_acs_array;
     return {1'($urandom), erase1, erase0, soft1, soft0};
   endfunction
 
-  int frames_given;
-  int frame_cycle;
-  int gap_left;
-  int reset_left;
-  int resets;
-  int gaps;
-  int back_to_back;
-  int cycles;
-  int next_reset;
-  bit open_after_reset;
 
   // Pairs carry noise outside the start cycle, since the array must not read them there.
   task automatic drive();
@@ -406,7 +416,7 @@ module tb_sova_acs_array;
     gap_left = 0;
     reset_left = 2;
     cycles = 0;
-    next_reset = ITER * 300;
+    next_reset = $urandom_range(ITER * 40, ITER * 120);
     reference_reset();
     checker_reset();
     finished = 1'b0;
