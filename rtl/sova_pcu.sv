@@ -184,7 +184,6 @@ module sova_pcu #(
 
   logic              sweep_active;
   logic [4:0]        sweep_step;
-  logic [3:0]        segment;                    // a / 16, modulo 16
   logic signed [7:0] rows_ahead [2];             // rows written to a bank, less those needed
   logic signed [7:0] ring_ahead;                 // rows in the ring, less those needed
   logic signed [7:0] steps_ahead;                // steps started by array B, less those needed
@@ -194,9 +193,10 @@ module sova_pcu #(
   logic              issue;
   logic [4:0]        issue_step;
   logic [1:0]        sweep_read;
-  logic [6:0]        read_addr;
-  logic [4:0]        half;                       // (R-1)/2 modulo 32 for the rows R, R-1 of the step
+  logic [6:0]        read_addr;                  // bank address of the rows read in this cycle
+  logic [4:0]        half [4];                   // (R-1)/2-i modulo 32 for the rows R, R-1 of the step
   logic [1:0]        bank_write;
+  logic [1:0]        queue_empty;
 
   assign sweep_ready = rows_ahead[0] >= 0 && rows_ahead[1] >= 0 && (LATE ? steps_ahead >= 0 : ring_ahead >= 0);
   // When row a+45 is the last thing missing, the sweep starts in the cycle that writes it:
@@ -208,18 +208,35 @@ module sova_pcu #(
   assign issue_step = sweep_active ? sweep_step : 5'd0;
   assign sweep_read[0] = issue && issue_step != 5'(SWEEP_LAST);
   assign sweep_read[1] = sweep_read[0] && !early_begin;
-  assign read_addr = {segment, 3'b000} + 7'd22 - 7'(issue_step);
-  assign half = {segment[1:0], 3'b000} + 5'd23 - issue_step;
+
+  // Ring and bank indices are counted in registers, so that no adder sits in front of the wide
+  // read muxes. The half index falls by one in every issue cycle, across sweeps too, because
+  // a sweep has 24 of them and moves a/2 on by 8 (modulo 32).
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int i = 0; i < 4; i++) begin
+        half[i] <= 5'(23 - i);
+      end
+      read_addr <= 7'd22;
+    end else if (issue) begin
+      for (int i = 0; i < 4; i++) begin
+        half[i] <= half[i] - 5'd1;
+      end
+      if (issue_step == 5'(SWEEP_LAST - 1)) begin
+        read_addr <= read_addr + 7'd30;
+      end else if (issue_step != 5'(SWEEP_LAST)) begin
+        read_addr <= read_addr - 7'd1;
+      end
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       sweep_active <= 1'b0;
       sweep_step <= '0;
-      segment <= '0;
     end else if (sweep_active) begin
       if (sweep_step == 5'(SWEEP_LAST)) begin
         sweep_active <= 1'b0;
-        segment <= segment + 4'd1;
       end
       sweep_step <= sweep_step + 5'd1;
     end else if (sweep_begin) begin
@@ -247,7 +264,6 @@ module sova_pcu #(
 
   // COMPETITOR BANKS
   // Sweep reads go first. A row that meets a read or an older queued row waits in the queue.
-  logic [1:0]  queue_empty;
   logic [6:0]  queue_addr [2];
   logic [63:0] queue_data [2];
   logic [1:0]  queue_push;
@@ -343,13 +359,13 @@ module sova_pcu #(
   logic [6:0] window_bits;                       // u(R-1) to u(R+5)
 
   always_comb begin
-    window_bits[0] = ring_bit[0][half - 5'd3];
-    window_bits[1] = ring_bit[1][half - 5'd3];
-    window_bits[2] = ring_bit[0][half - 5'd2];
-    window_bits[3] = ring_bit[1][half - 5'd2];
-    window_bits[4] = ring_bit[0][half - 5'd1];
-    window_bits[5] = early_begin ? comp_bit : ring_bit[1][half - 5'd1];
-    window_bits[6] = ring_bit[0][half];
+    window_bits[0] = ring_bit[0][half[3]];
+    window_bits[1] = ring_bit[1][half[3]];
+    window_bits[2] = ring_bit[0][half[2]];
+    window_bits[3] = ring_bit[1][half[2]];
+    window_bits[4] = ring_bit[0][half[1]];
+    window_bits[5] = early_begin ? comp_bit : ring_bit[1][half[1]];
+    window_bits[6] = ring_bit[0][half[0]];
   end
 
   always_ff @(posedge gclk) begin
@@ -360,18 +376,17 @@ module sova_pcu #(
     end
   end
 
+  // Loaded in every cycle, and used only in steps.
   always_ff @(posedge gclk) begin
-    if (issue) begin
-      step_index <= issue_step;
-      step_slot <= half[3:0];
-      start_upper <= {window_bits[6:2], ~window_bits[1]};
-      start_lower <= {window_bits[5:1], ~window_bits[0]};
-      diff_upper <= ring_diff[1][half];
-      diff_lower <= ring_diff[0][half];
-      diff_late <= ring_diff[0][half ^ 5'd16];
-      bit_upper <= window_bits[1];
-      bit_lower <= window_bits[0];
-    end
+    step_index <= issue_step;
+    step_slot <= half[0][3:0];
+    start_upper <= {window_bits[6:2], ~window_bits[1]};
+    start_lower <= {window_bits[5:1], ~window_bits[0]};
+    diff_upper <= ring_diff[1][half[0]];
+    diff_lower <= ring_diff[0][half[0]];
+    diff_late <= ring_diff[0][half[0] ^ 5'd16];
+    bit_upper <= window_bits[1];
+    bit_lower <= window_bits[0];
   end
 
   // TRACES
@@ -463,14 +478,27 @@ module sova_pcu #(
   logic [5:0] group_upper [4];
   logic [5:0] group_lower [4];
 
+  // Balanced trees of eight, since a chain of 6-bit compares does not fit in a cycle.
   always_comb begin
+    logic [5:0] upper_level [3][8];
+    logic [5:0] lower_level [3][8];
     for (int g = 0; g < 4; g++) begin
-      group_upper[g] = 6'd63;
-      group_lower[g] = 6'd63;
-      for (int i = 8 * g; i < 8 * g + 8; i++) begin
-        group_upper[g] = smaller(group_upper[g], upper_mask[i] ? value[i] : 6'd63);
-        group_lower[g] = smaller(group_lower[g], lower_mask[i] ? value[i] : 6'd63);
+      for (int i = 0; i < 8; i++) begin
+        upper_level[0][i] = upper_mask[8 * g + i] ? value[8 * g + i] : 6'd63;
+        lower_level[0][i] = lower_mask[8 * g + i] ? value[8 * g + i] : 6'd63;
       end
+      for (int level = 1; level < 3; level++) begin
+        for (int i = 0; i < 8 >> level; i++) begin
+          upper_level[level][i] = smaller(upper_level[level - 1][2 * i], upper_level[level - 1][2 * i + 1]);
+          lower_level[level][i] = smaller(lower_level[level - 1][2 * i], lower_level[level - 1][2 * i + 1]);
+        end
+        for (int i = 8 >> level; i < 8; i++) begin
+          upper_level[level][i] = 6'd63;
+          lower_level[level][i] = 6'd63;
+        end
+      end
+      group_upper[g] = smaller(upper_level[2][0], upper_level[2][1]);
+      group_lower[g] = smaller(lower_level[2][0], lower_level[2][1]);
     end
   end
 
@@ -493,17 +521,14 @@ module sova_pcu #(
   end
 
   // MINIMUM, SECOND HALF
-  // The last two levels go straight into the RMU buffer, which registers them.
+  // The last levels go straight into the RMU buffer, which registers them.
   always_comb begin
     res_valid = partial_valid;
     res_pair = partial_pair;
     res_bit = partial_bits;
-    res_rel[11:6] = partial_leaving;
-    res_rel[5:0] = 6'd63;
-    for (int g = 0; g < 4; g++) begin
-      res_rel[11:6] = smaller(res_rel[11:6], partial_upper[g]);
-      res_rel[5:0] = smaller(res_rel[5:0], partial_lower[g]);
-    end
+    res_rel[11:6] = smaller(smaller(partial_upper[0], partial_upper[1]),
+                            smaller(smaller(partial_upper[2], partial_upper[3]), partial_leaving));
+    res_rel[5:0] = smaller(smaller(partial_lower[0], partial_lower[1]), smaller(partial_lower[2], partial_lower[3]));
   end
 
   // PAIR FLAGS
@@ -609,21 +634,27 @@ module sova_pcu #(
         else $error("sova_pcu: sweep counters out of range");
       if (issue) begin
         if (issue_step != 5'd0) begin
-          assert (ring_tag[1][half] == upper_row_number)
+          assert (ring_tag[1][half[0]] == upper_row_number)
             else $error("sova_pcu: D of row %0d not ready", upper_row_number);
         end
         if (issue_step != 5'd0 || !LATE) begin
-          assert (ring_tag[0][half] == lower_row_number)
+          assert (ring_tag[0][half[0]] == lower_row_number)
             else $error("sova_pcu: D of row %0d not ready", lower_row_number);
         end
         if (issue_step == 5'(OUTPUT_FIRST) && LATE) begin
-          assert (ring_tag[0][half ^ 5'd16] == segment_start + 46)
+          assert (ring_tag[0][half[0] ^ 5'd16] == segment_start + 46)
             else $error("sova_pcu: D of row %0d not ready in time", segment_start + 46);
         end
-        for (int k = 0; k < 6 - int'(early_begin); k++) begin
-          assert (ring_tag[k % 2][5'(half - 5'd3 + 5'(k / 2))] == lower_row_number - 6 + k)
+        for (int k = 0; k < 6; k++) begin
+          assert (ring_tag[k % 2][half[3 - k / 2]] == lower_row_number - 6 + k || (early_begin && k == 5))
             else $error("sova_pcu: ML bit %0d not ready", lower_row_number + k);
         end
+      end
+      if (issue) begin
+        assert (int'(half[0]) == (lower_row_number / 2) % 32) else $error("sova_pcu: ring index out of step");
+      end
+      if (sweep_read[0]) begin
+        assert (int'(read_addr) == ((lower_row_number - 2) / 2) % 128) else $error("sova_pcu: bank address out of step");
       end
       if (early_begin) begin
         assert (comp_count - 6 == upper_row_number - 2) else $error("sova_pcu: early start on the wrong row");

@@ -18,17 +18,21 @@ module sova_pcu_stage #(
   localparam int BEAT_W = $clog2(BEATS);
 
   logic [BEAT_W-1:0] beat;
+  logic              last;                      // the next beat ends the step
   logic [63:0]       row_q;
   logic [5:0]        diff_q;
 
-  assign finish = valid && beat == BEAT_W'(BEATS - 1);
+  // The last beat is known a cycle ahead, so that finish is one gate from valid.
+  assign finish = valid && last;
 
   // BEAT COUNT
   always_ff @(posedge clk) begin
     if (rst) begin
       beat <= '0;
+      last <= 1'b0;
     end else if (valid) begin
       beat <= beat + 1'b1;
+      last <= beat == BEAT_W'(BEATS - 2);
     end
   end
 
