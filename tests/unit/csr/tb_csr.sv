@@ -387,7 +387,7 @@ module tb_csr;
   always @(negedge dut.cfg_busy) cfg_busy_fell_at = $time;
   always @(posedge cfg_new) cfg_new_rose_at = $time;
 
-  // HELPERS
+  // COMMON TASKS
   task automatic core_reset(input int length);
     @(posedge clk);
     #1;
