@@ -27,48 +27,58 @@ $(PLATFORM_DIR)/.built: scripts/platform/build_platform.py
 	touch $@
 
 # FLOW STAGES
-synth: platform
+# Each stage is a file target, and ORFS runs only that stage (its do- target), so that
+# an RTL edit made while a later stage runs does not start synthesis again.
+RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+SDC_FILES := flow/sova_dec.sdc constraints/common.sdc
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/1_synth.odb: $(PLATFORM_DIR)/.built $(RTL_FILES) $(SDC_FILES) flow/config.mk
 	$(ORFS) synth
 
-floorplan: synth
-	$(ORFS) floorplan
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/core_size.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+	$(ORFS) do-floorplan
 
-place: floorplan
-	$(ORFS) place
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-place
 
-cts: place
-	$(ORFS) cts
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
 
-route: cts
-	$(ORFS) route
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
 
-final: route
-	$(ORFS) finish
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
 
 # CHECKS
-early: place
+early: $(RESULTS)/3_place.odb
 	signoff run signoff/sova_dec.toml --early $(RESULTS)/3_place.odb
 
 checks: check-floorplan check-floorplan-test check-feeds check-grid
 
-check-floorplan: place
+check-floorplan: $(RESULTS)/3_place.odb
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(RESULTS)/3_place.odb \
 	  openroad -exit -no_splash scripts/checks/floorplan_check.tcl
 
-check-floorplan-test: place
-	scripts/checks/floorplan_check_test.sh $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb build/flow/floorplan_check_test/$(FLOW_VARIANT)
+check-floorplan-test: $(RESULTS)/3_place.odb
+	scripts/checks/floorplan_check_test.sh $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb \
+	  build/flow/floorplan_check_test/$(FLOW_VARIANT)
 
-feeds: floorplan
+feeds: $(RESULTS)/2_floorplan.odb
 	python3 scripts/checks/feed_points.py --odb $(RESULTS)/2_floorplan.odb --write
 
-check-check-floorplan-test: place
-	scripts/checks/floorplan_check_test.sh $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb build/flow/floorplan_check_test/$(FLOW_VARIANT)
-
-feeds: floorplan
+check-feeds: $(RESULTS)/2_floorplan.odb
 	python3 scripts/checks/feed_points.py --odb $(RESULTS)/2_floorplan.odb --check
 	python3 scripts/checks/feed_points.py --odb $(RESULTS)/2_floorplan.odb --self-test
 
-check-grid: floorplan
+check-grid: $(RESULTS)/2_floorplan.odb
 	python3 scripts/checks/grid_drc.py --odb $(RESULTS)/2_floorplan.odb --out build/flow/grid_drc/$(FLOW_VARIANT)
 
 clean-flow:

@@ -72,8 +72,27 @@ sqrt(A\ :sub:`core` / 2), rounded up to the 0.27 um row, and its width twice tha
 the 0.054 um site. The die adds 1.08 um on every side (the flow's 1 um core margin rounded up to
 four rows), which holds the pins. The hook writes its figures to ``2_core_size.rpt``.
 
-The outline for the first netlist that reached the floorplan is in the runs table
-(``runs/README.rst``). The outline is fixed at RTL freeze.
+The first synthesis of the full RTL (NPAIR = 4) gives these figures:
+
+=====================================  ==============
+item                                   value
+=====================================  ==============
+cells after synthesis                  55,688
+flops (DFFHQNx1, plus one with reset)  8,097 (+1)
+cell area                              6,970.0 um2
+added by scan replacement              590.3 um2
+macros (6 x 128x64, 2 x 256x32)        2,869.2 um2
+sum                                    10,429.5 um2
+core at 46 %                           22,672.8 um2
+core, rounded to rows and sites        213.354 x 106.650 um
+utilization of that core               45.8 %
+die                                    215.514 x 108.810 um
+=====================================  ==============
+
+The flops match the plan's estimate of 8,000, but there are a third more cells than its 42,000
+and 7,560 um2 after scan against its 5,500 um2, so the core is 213 x 107 um rather than the
+planned 191 x 95 um. Of the flops, the path-compare unit holds 2,605, each ACS array about
+1,830 and the reliability unit 897. The outline is fixed at RTL freeze.
 
 Floorplan
 =========
@@ -94,7 +113,7 @@ survivor S2, S3        as above               R0           south, east of the ch
 delay D0, D1           fakeram7_256x32        MY           south, from 0.60 of the core width or
                                                            6 um past S2, 6 um apart
 competitor C0          fakeram7_128x64,       R0           south-east corner
-                       name ``*comp*``
+                       the other two
 competitor C1          as above               MX           north-east corner
 =====================  =====================  ===========  ==========================================
 

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {$master eq "fakeram7_128x64" && [string match -nocase *surv* $name]} {
     lappend survivors $name
-  } elseif {$master eq "fakeram7_128x64" && [string match -nocase *comp* $name]} {
+  } elseif {$master eq "fakeram7_128x64"} {
     lappend competitors $name
   } elseif {$master eq "fakeram7_256x32"} {
     lappend delays $name

@@ -105,7 +105,7 @@ foreach inst $macros {
     dict lappend roles delay $inst
   } elseif {[string match -nocase *surv* $name]} {
     dict lappend roles survivor $inst
-  } elseif {[string match -nocase *comp* $name]} {
+  } else {
     dict lappend roles competitor $inst
   }
 }
