@@ -27,7 +27,10 @@ module sova_acs_array #(
 
   // FRAME PHASE
   // The phase waits at 0 until start, so clocked cycles without a frame (the
-  // gate is forced open during reset) do not advance the schedule.
+  // gate is forced open during reset) do not advance the schedule. Reset acts
+  // on the phase and validity flops only, not on the decoders below, so the
+  // first cycle after a reset may run with stale selects. That cycle is at
+  // phase 0, whose work belongs to the iteration before iteration 0.
   logic [PHASE_W-1:0] phase;
   logic [PHASE_W-1:0] phase_next;
   logic               frame_edge;
@@ -37,28 +40,28 @@ module sova_acs_array #(
   assign frame_edge = start && phase == '0;
 
   always_comb begin
-    if (rst) begin
+    if (phase == '0 && !start) begin
       phase_next = '0;
-      iteration_valid_next = 2'b00;
+    end else if (phase == PHASE_W'(ITER - 1)) begin
+      phase_next = '0;
     end else begin
-      if (phase == '0 && !start) begin
-        phase_next = '0;
-      end else if (phase == PHASE_W'(ITER - 1)) begin
-        phase_next = '0;
-      end else begin
-        phase_next = phase + 1'b1;
-      end
-      if (frame_edge) begin
-        iteration_valid_next = {iteration_valid[0], 1'b1};
-      end else begin
-        iteration_valid_next = iteration_valid;
-      end
+      phase_next = phase + 1'b1;
+    end
+    if (frame_edge) begin
+      iteration_valid_next = {iteration_valid[0], 1'b1};
+    end else begin
+      iteration_valid_next = iteration_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    phase <= phase_next;
-    iteration_valid <= iteration_valid_next;
+    if (rst) begin
+      phase <= '0;
+      iteration_valid <= 2'b00;
+    end else begin
+      phase <= phase_next;
+      iteration_valid <= iteration_valid_next;
+    end
   end
 
   // SCHEDULE BY PHASE

@@ -73,6 +73,8 @@ module tb_sova_acs_array;
   int          cycles;
   int          next_reset;
   bit          open_after_reset;
+  int          last_start;
+  bit [ITER:0] phases_seen [7];     // st_valid[0..4], surv_we, best_valid
   int          run_left;
   int          run_kind;
   logic [10:0] run_pair;
@@ -212,6 +214,13 @@ module tb_sova_acs_array;
   task automatic check_outputs();
     if (cycles > 2 && $isunknown({st_valid, surv_we, best_valid})) begin
       fail("unknown control output");
+    end
+    if (cycles - last_start <= ITER) begin
+      for (int kind = 0; kind < 7; kind++) begin
+        if (kind < 5 ? st_valid[kind] : kind == 5 ? surv_we : best_valid) begin
+          phases_seen[kind][cycles - last_start] = 1'b1;
+        end
+      end
     end
     for (int stage = 0; stage < 5; stage++) begin
       if (st_valid[stage]) begin
@@ -383,6 +392,7 @@ module tb_sova_acs_array;
     end
     start <= 1'b1;
     enable <= 1'b1;
+    last_start = cycles;
     frame_cycle = 0;
     frames_given++;
     if ($urandom_range(0, 2) == 0) begin
@@ -411,6 +421,10 @@ module tb_sova_acs_array;
     end
     checks = 0;
     run_left = 0;
+    last_start = -100;
+    for (int kind = 0; kind < 7; kind++) begin
+      phases_seen[kind] = '0;
+    end
     frames_given = 0;
     frame_cycle = -1;
     gap_left = 0;
@@ -457,6 +471,24 @@ module tb_sova_acs_array;
     if (row_iteration < total_steps / 5 || best_iteration < total_steps / 5) begin
       fail($sformatf("%0d iterations of rows and %0d best states of %0d", row_iteration, best_iteration,
                      total_steps / 5));
+    end
+    for (int kind = 0; kind < 7; kind++) begin
+      string name;
+      string line;
+      if (kind < 5) begin
+        name = $sformatf("st_valid[%0d]", kind);
+      end else if (kind == 5) begin
+        name = "surv_we";
+      end else begin
+        name = "best_valid";
+      end
+      line = "";
+      for (int phase = 0; phase <= ITER; phase++) begin
+        if (phases_seen[kind][phase]) begin
+          line = {line, $sformatf(" %0d", phase)};
+        end
+      end
+      $display("NPAIR %0d: %s valid at cycles%s after the latest start", NPAIR, name, line);
     end
     $display("NPAIR %0d: %0d frames, %0d resets, %0d gaps, %0d back to back, %0d metric wraps of state 0",
              NPAIR, frames_given, resets, gaps, back_to_back, wraps);

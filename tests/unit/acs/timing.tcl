@@ -25,7 +25,21 @@ set_output_delay 600 -clock clk [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
 set_load 2 [all_outputs]
 
+# RING
+# The chain heads of the metric networks end the one-cycle ACS step.
+set ring_ends {}
+foreach net [get_nets -hierarchical "links*delay_line*"] {
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] == "output"} {
+      lappend ring_ends [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == D"]
+    }
+  }
+}
+puts "ACS ring, [llength $ring_ends] endpoints"
+report_checks -path_delay max -to $ring_ends -format full -digits 1
+
 # REPORTS
+puts "All flop to flop paths"
 report_checks -path_delay max -from [all_registers] -to [all_registers] -format full -digits 1
 report_checks -path_delay max -from [all_inputs] -digits 1
 report_checks -path_delay max -to [all_outputs] -digits 1
