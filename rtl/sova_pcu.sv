@@ -106,32 +106,32 @@ module sova_pcu #(
   // Rows finish in step order, one at a time, and go to the ring and the banks in their last
   // beat. Row r holds the decisions of step r+6, and steps 0 to 5 go to rows -6 to -1
   // (addresses 125 to 127), which no sweep reads.
-  logic        comp_valid;
-  logic [63:0] comp_data;
-  logic [5:0]  comp_diff;
-  logic        comp_bit;                         // u(r+6), kept beside row r
-  logic [7:0]  comp_row;
+  logic        finished_valid;
+  logic [63:0] finished_data;
+  logic [5:0]  finished_diff;
+  logic        finished_bit;                     // u(r+6), kept beside row r
+  logic [7:0]  finished_row;
 
   always_comb begin
-    comp_data = '0;
-    comp_diff = '0;
-    comp_bit = 1'b0;
+    finished_data = '0;
+    finished_diff = '0;
+    finished_bit = 1'b0;
     for (int s = 0; s < 5; s++) begin
       if (finish[s]) begin
-        comp_data = comp_data | stage_row[s];
-        comp_diff = comp_diff | stage_diff[s];
-        comp_bit = comp_bit | stage_window[s][s + 6];
+        finished_data = finished_data | stage_row[s];
+        finished_diff = finished_diff | stage_diff[s];
+        finished_bit = finished_bit | stage_window[s][s + 6];
       end
     end
   end
 
-  assign comp_valid = |finish;
+  assign finished_valid = |finish;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      comp_row <= 8'hFA;
-    end else if (comp_valid) begin
-      comp_row <= comp_row + 8'd1;
+      finished_row <= 8'hFA;
+    end else if (finished_valid) begin
+      finished_row <= finished_row + 8'd1;
     end
   end
 
@@ -141,9 +141,9 @@ module sova_pcu #(
   logic [31:0] ring_bit [2];
 
   always_ff @(posedge gclk) begin
-    if (comp_valid) begin
-      ring_diff[comp_row[0]][comp_row[5:1]] <= comp_diff;
-      ring_bit[comp_row[0]][comp_row[5:1]] <= comp_bit;
+    if (finished_valid) begin
+      ring_diff[finished_row[0]][finished_row[5:1]] <= finished_diff;
+      ring_bit[finished_row[0]][finished_row[5:1]] <= finished_bit;
     end
   end
 
@@ -177,7 +177,9 @@ module sova_pcu #(
   localparam bit LATE = late_in_time(NPAIR);
 
   for (genvar stage = 0; stage < 5; stage++) begin : spill_check
-    if ((sova_acs_pkg::last_phase(NPAIR, stage) < sova_acs_pkg::first_phase(NPAIR, stage)) != (stage >= 5 - SPILL)) begin : order
+    localparam bit SPILLS = sova_acs_pkg::last_phase(NPAIR, stage) < sova_acs_pkg::first_phase(NPAIR, stage);
+
+    if (SPILLS != (stage >= 5 - SPILL)) begin : order
       $error("sova_pcu: array B stages that end in the next frame are not the last ones");
     end
   end
@@ -188,7 +190,7 @@ module sova_pcu #(
   logic signed [7:0] ring_ahead;                 // rows in the ring, less those needed
   logic signed [7:0] steps_ahead;                // steps started by array B, less those needed
   logic              sweep_ready;
-  logic              early_begin;               // the sweep starts as row a+45 is written
+  logic              early_begin;                // the sweep starts as row a+45 is written
   logic              sweep_begin;
   logic              issue;
   logic [4:0]        issue_step;
@@ -198,11 +200,15 @@ module sova_pcu #(
   logic [1:0]        bank_write;
   logic [1:0]        queue_empty;
 
-  assign sweep_ready = rows_ahead[0] >= 0 && rows_ahead[1] >= 0 && (LATE ? steps_ahead >= 0 : ring_ahead >= 0);
-  // When row a+45 is the last thing missing, the sweep starts in the cycle that writes it:
-  // bank 1 takes the write and the row goes straight into the upper row register.
-  assign early_begin = !sweep_active && rows_ahead[0] >= 0 && rows_ahead[1] == -8'sd1 && comp_valid && comp_row[0]
-                     && queue_empty[1] && (LATE ? steps_ahead >= 0 : ring_ahead >= 0);
+  logic              frame_ready;
+
+  assign frame_ready = LATE ? steps_ahead >= 0 : ring_ahead >= 0;
+  assign sweep_ready = rows_ahead[0] >= 0 && rows_ahead[1] >= 0 && frame_ready;
+
+  // When row a+45 is the last thing missing, the sweep starts in the cycle that writes it.
+  // Bank 1 takes the write, and the row goes straight into the upper row register.
+  assign early_begin = !sweep_active && rows_ahead[0] >= 0 && rows_ahead[1] == -8'sd1 && frame_ready
+                     && finished_valid && finished_row[0] && queue_empty[1];
   assign sweep_begin = !sweep_active && (sweep_ready || early_begin);
   assign issue = sweep_active || sweep_begin;
   assign issue_step = sweep_active ? sweep_step : 5'd0;
@@ -257,7 +263,7 @@ module sova_pcu #(
       for (int b = 0; b < 2; b++) begin
         rows_ahead[b] <= rows_ahead[b] + 8'(bank_write[b]) - (sweep_begin ? 8'sd8 : 8'sd0);
       end
-      ring_ahead <= ring_ahead + 8'(comp_valid) - (sweep_begin ? 8'sd16 : 8'sd0);
+      ring_ahead <= ring_ahead + 8'(finished_valid) - (sweep_begin ? 8'sd16 : 8'sd0);
       steps_ahead <= steps_ahead + (b_start ? 8'(STEPS) : 8'sd0) - (sweep_begin ? 8'sd16 : 8'sd0);
     end
   end
@@ -276,11 +282,11 @@ module sova_pcu #(
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       queue_pop[b] = !sweep_read[b] && !queue_empty[b];
-      bank_write[b] = !sweep_read[b] && (!queue_empty[b] || (comp_valid && comp_row[0] == 1'(b)));
-      queue_push[b] = comp_valid && comp_row[0] == 1'(b) && (sweep_read[b] || !queue_empty[b]);
+      bank_write[b] = !sweep_read[b] && (!queue_empty[b] || (finished_valid && finished_row[0] == 1'(b)));
+      queue_push[b] = finished_valid && finished_row[0] == 1'(b) && (sweep_read[b] || !queue_empty[b]);
       bank_ce[b] = sweep_read[b] || bank_write[b];
-      bank_addr[b] = sweep_read[b] ? read_addr : queue_empty[b] ? comp_row[7:1] : queue_addr[b];
-      bank_wdata[b] = queue_empty[b] ? comp_data : queue_data[b];
+      bank_addr[b] = sweep_read[b] ? read_addr : queue_empty[b] ? finished_row[7:1] : queue_addr[b];
+      bank_wdata[b] = queue_empty[b] ? finished_data : queue_data[b];
     end
   end
 
@@ -289,8 +295,8 @@ module sova_pcu #(
       .clk       (gclk),
       .rst       (rst),
       .push      (queue_push[b]),
-      .push_addr (comp_row[7:1]),
-      .push_data (comp_data),
+      .push_addr (finished_row[7:1]),
+      .push_data (finished_data),
       .pop       (queue_pop[b]),
       .empty     (queue_empty[b]),
       .head_addr (queue_addr[b]),
@@ -333,7 +339,7 @@ module sova_pcu #(
 
   always_ff @(posedge gclk) begin
     if (early_begin) begin
-      upper_row <= comp_data;
+      upper_row <= finished_data;
     end else if (read_q[1]) begin
       upper_row <= bank_rdata[1];
     end
@@ -364,7 +370,7 @@ module sova_pcu #(
     window_bits[2] = ring_bit[0][half[2]];
     window_bits[3] = ring_bit[1][half[2]];
     window_bits[4] = ring_bit[0][half[1]];
-    window_bits[5] = early_begin ? comp_bit : ring_bit[1][half[1]];
+    window_bits[5] = early_begin ? finished_bit : ring_bit[1][half[1]];
     window_bits[6] = ring_bit[0][half[0]];
   end
 
@@ -553,7 +559,7 @@ module sova_pcu #(
   logic busy;
   logic enable;
 
-  assign busy = comp_valid | ~&queue_empty | sweep_active | sweep_ready | (|read_q) | step_valid
+  assign busy = finished_valid | ~&queue_empty | sweep_active | sweep_ready | (|read_q) | step_valid
               | compare_valid | partial_valid | res_valid | flags_valid;
   assign enable = rst | b_start | (|b_st_valid) | ml_valid | busy;
 
@@ -566,7 +572,7 @@ module sova_pcu #(
 
   // CHECKS
   // Row numbers and tags below exist for the assertions only and carry no function.
-  int comp_count;
+  int finished_count;
   int segment_start;
   int window_live;
   int ring_tag [2][32];
@@ -582,7 +588,7 @@ module sova_pcu #(
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      comp_count <= 0;
+      finished_count <= 0;
       segment_start <= 0;
       window_live <= 0;
       queue_head <= '{0, 0};
@@ -596,16 +602,16 @@ module sova_pcu #(
         end
       end
     end else begin
-      if (comp_valid) begin
-        comp_count <= comp_count + 1;
-        ring_tag[comp_row[0]][comp_row[5:1]] <= comp_count - 6;
+      if (finished_valid) begin
+        finished_count <= finished_count + 1;
+        ring_tag[finished_row[0]][finished_row[5:1]] <= finished_count - 6;
       end
       for (int b = 0; b < 2; b++) begin
         if (bank_write[b]) begin
-          bank_tag[b][bank_addr[b]] <= queue_empty[b] ? comp_count - 6 : queue_tag[b][queue_head[b]];
+          bank_tag[b][bank_addr[b]] <= queue_empty[b] ? finished_count - 6 : queue_tag[b][queue_head[b]];
         end
         if (queue_push[b]) begin
-          queue_tag[b][queue_tail[b]] <= comp_count - 6;
+          queue_tag[b][queue_tail[b]] <= finished_count - 6;
           queue_tail[b] <= (queue_tail[b] + 1) % QUEUE_DEPTH;
         end
         if (queue_pop[b]) begin
@@ -625,11 +631,11 @@ module sova_pcu #(
         else $error("sova_pcu: ML bits of an iteration not delivered before its start");
       assert (!(ml_valid && ml_write == 8'(ML_DEPTH))) else $error("sova_pcu: ML FIFO overflow");
       assert ($onehot0(finish)) else $error("sova_pcu: two stages finished a row in one cycle");
-      assert (!(comp_valid && !finish[comp_count % 5])) else $error("sova_pcu: rows out of step order");
+      assert (!(finished_valid && !finish[finished_count % 5])) else $error("sova_pcu: rows out of step order");
       assert (window_live <= 2) else $error("sova_pcu: a third iteration started before stage 4 finished");
       // The sweep in progress, or the next one, still reads ring entries from row a-6 on.
-      assert (!(comp_valid && comp_count - 6 >= segment_start + 58))
-        else $error("sova_pcu: ring entry of row %0d overwritten while needed", comp_count - 70);
+      assert (!(finished_valid && finished_count - 6 >= segment_start + 58))
+        else $error("sova_pcu: ring entry of row %0d overwritten while needed", finished_count - 70);
       assert (rows_ahead[0] < 8'sd100 && rows_ahead[1] < 8'sd100 && ring_ahead < 8'sd100 && steps_ahead < 8'sd100)
         else $error("sova_pcu: sweep counters out of range");
       if (issue) begin
@@ -654,10 +660,11 @@ module sova_pcu #(
         assert (int'(half[0]) == (lower_row_number / 2) % 32) else $error("sova_pcu: ring index out of step");
       end
       if (sweep_read[0]) begin
-        assert (int'(read_addr) == ((lower_row_number - 2) / 2) % 128) else $error("sova_pcu: bank address out of step");
+        assert (int'(read_addr) == ((lower_row_number - 2) / 2) % 128)
+          else $error("sova_pcu: bank address out of step");
       end
       if (early_begin) begin
-        assert (comp_count - 6 == upper_row_number - 2) else $error("sova_pcu: early start on the wrong row");
+        assert (finished_count - 6 == upper_row_number - 2) else $error("sova_pcu: early start on the wrong row");
       end
       if (sweep_read[1]) begin
         assert (bank_tag[1][read_addr] == upper_row_number - 2)

@@ -29,7 +29,7 @@ module sova_rmu #(
   localparam int STEPS = sova_pkg::STEPS_PER_ITER;
   localparam int SEGMENT = sova_pkg::SEGMENT;
   localparam int ENTRIES = 3 * SEGMENT;          // three segments, see the hazard below
-  localparam int FLAG_ITERS = 20;                // iterations of pair flags held
+  localparam int FLAG_ITERATIONS = 20;           // iterations of pair flags held
   localparam int LEAD_W = $clog2(LATENCY + 1);
 
   // SEGMENT BUFFER
@@ -67,14 +67,14 @@ module sova_rmu #(
   end
 
   // PAIR FLAGS
-  logic [24:0] flag_ring [FLAG_ITERS];
+  logic [24:0] flag_ring [FLAG_ITERATIONS];
   logic [4:0]  flag_write;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       flag_write <= '0;
     end else if (flags_valid) begin
-      flag_write <= (flag_write == 5'(FLAG_ITERS - 1)) ? '0 : flag_write + 5'd1;
+      flag_write <= (flag_write == 5'(FLAG_ITERATIONS - 1)) ? '0 : flag_write + 5'd1;
     end
   end
 
@@ -91,12 +91,12 @@ module sova_rmu #(
   logic [LEAD_W-1:0] lead;                       // pairs counted until bit 0 is due
   logic              release_bit;
   logic [5:0]        read_entry;
-  logic [4:0]        read_iter;
+  logic [4:0]        read_iteration;
   logic [2:0]        read_step;
   logic [4:0]        read_flags;
 
   assign release_bit = accepted && lead == LEAD_W'(LATENCY);
-  assign read_flags = flag_ring[read_iter][5 * read_step +: 5];
+  assign read_flags = flag_ring[read_iteration][5 * read_step +: 5];
 
   // A bit written in the cycle of its release is taken from the sweep directly, which saves
   // a cycle of latency.
@@ -115,7 +115,7 @@ module sova_rmu #(
       accepted <= 1'b0;
       lead <= '0;
       read_entry <= '0;
-      read_iter <= '0;
+      read_iteration <= '0;
       read_step <= '0;
     end else begin
       accepted <= pair_acc;
@@ -126,7 +126,7 @@ module sova_rmu #(
         read_entry <= (read_entry == 6'(ENTRIES - 1)) ? '0 : read_entry + 6'd1;
         if (read_step == 3'(STEPS - 1)) begin
           read_step <= '0;
-          read_iter <= (read_iter == 5'(FLAG_ITERS - 1)) ? '0 : read_iter + 5'd1;
+          read_iteration <= (read_iteration == 5'(FLAG_ITERATIONS - 1)) ? '0 : read_iteration + 5'd1;
         end else begin
           read_step <= read_step + 3'd1;
         end
@@ -182,7 +182,7 @@ module sova_rmu #(
   // CHECKS
   // Fill marks exist for the assertions only.
   logic [ENTRIES-1:0]    filled;
-  logic [FLAG_ITERS-1:0] flags_filled;
+  logic [FLAG_ITERATIONS-1:0] flags_filled;
   int                    released_count;
 
   always_ff @(posedge clk) begin
@@ -200,10 +200,11 @@ module sova_rmu #(
       if (release_bit) begin
         assert (filled[read_entry] || bypass_upper || bypass_lower)
           else $error("sova_rmu: bit %0d released before it was ready", released_count);
-        assert (flags_filled[read_iter]) else $error("sova_rmu: flags of pair %0d released before they came", released_count);
+        assert (flags_filled[read_iteration])
+          else $error("sova_rmu: flags of pair %0d released before they came", released_count);
         filled[read_entry] <= 1'b0;
         if (read_step == 3'(STEPS - 1)) begin
-          flags_filled[read_iter] <= 1'b0;
+          flags_filled[read_iteration] <= 1'b0;
         end
         released_count <= released_count + 1;
       end

@@ -411,7 +411,8 @@ module sova_back_tb;
       pair_acc <= 1'b0;
       if (next_pair < pairs && schedule[next_pair] == cycle) begin
         pair_acc <= 1'b1;
-        pair_data <= {frame[next_pair], erase[next_pair][1], erase[next_pair][0], soft_value[next_pair][1], soft_value[next_pair][0]};
+        pair_data <= {frame[next_pair], erase[next_pair][1], erase[next_pair][0],
+                      soft_value[next_pair][1], soft_value[next_pair][0]};
         next_pair++;
       end
 
