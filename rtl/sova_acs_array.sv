@@ -183,7 +183,7 @@ module sova_acs_array #(
 
   // BUTTERFLIES
   logic [4:0][NPAIR-1:0][1:0][9:0] metric_in;     // stage, lane, input
-  logic [4:0][NPAIR-1:0][1:0][9:0] metric_out;    // stage, lane, output
+  logic [4:0][NPAIR-1:0][1:0][9:0] metric_out;    // stage, lane, side
   logic [4:0][NPAIR-1:0][1:0]      decision;
   logic [4:0][NPAIR-1:0][1:0][5:0] delta;
 

@@ -5,7 +5,7 @@ module sova_reu #(
   input  logic                               clk,
   input  logic                               rst,
   input  logic [4:0][NPAIR-1:0][1:0][1:0]    select,      // tap selects of the metric network
-  input  logic [4:0][NPAIR-1:0][1:0]         decision,    // stage, lane, output
+  input  logic [4:0][NPAIR-1:0][1:0]         decision,    // stage, lane, side
   input  logic                               row_valid,   // stage 4 completes a row this cycle
   input  logic [2:0]                         row,
   input  logic                               part,        // half of the row at NPAIR = 2
