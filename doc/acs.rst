@@ -331,9 +331,15 @@ outputs checked                              672,985      673,332
 result                                       pass         pass
 ===========================================  ===========  ===========
 
-The testbench was seen to fail on two deliberate faults, each then undone: ties of the best state
-going to the higher state (``iteration 0 best state 63, expected 0``), and a butterfly using B1
-in place of B0 for state j+32 (``step 0 butterfly 0 deltas 11 0, expected 11 11``). Its trellis
+The testbench was seen to fail on three deliberate faults, each then undone:
+
+- ties of the best state going to the higher state (``iteration 0 best state 61, expected 6``);
+- a butterfly using B1 in place of B0 for state j+32 (``step 0 butterfly 1 deltas 30 0, expected
+  30 30``);
+- the stage 3 register exchange taking the wrong predecessor's vector, at NPAIR = 2
+  (``iteration 0 state 0 path 11010, expected 11011``).
+
+Its trellis
 was also compared once with the reference model (``model/sova_model.py``) over 2,005 steps, with
 no difference in decisions, metric differences, partial paths or best states.
 

@@ -183,6 +183,9 @@ def sv_table(name, values, group):
     """Packed table listed in index order, so that entry i of n is name[FIELD * (n - 1 - i) +: FIELD]."""
     fields = [f"{FIELD}'d{(1 << FIELD) - 1 if v < 0 else v}" for v in flatten(values)]
     assert all(v < (1 << FIELD) - 1 for v in flatten(values))
+    # Rows of one group each, split in halves where a group is too long for one line.
+    while group > 10 and group % 2 == 0:
+        group //= 2
     lines = [f"  localparam logic [{FIELD * len(fields) - 1}:0] {name} = {{"]
     for start in range(0, len(fields), group):
         tail = "," if start + group < len(fields) else ""

@@ -32,11 +32,15 @@ module sova_reu #(
 
   for (genvar lane = 0; lane < NPAIR; lane++) begin : lanes
     for (genvar side = 0; side < 2; side++) begin : sides
+      logic [4:1] choice;
+
+      assign choice = {decision[4][lane][side], decision[3][lane][side], decision[2][lane][side],
+                       decision[1][lane][side]};
       assign vector0[lane][side] = decision[0][lane][side];
-      assign vector1[lane][side] = {decision[1][lane][side], decision[1][lane][side] ? input1[lane][1] : input1[lane][0]};
-      assign vector2[lane][side] = {decision[2][lane][side], decision[2][lane][side] ? input2[lane][1] : input2[lane][0]};
-      assign vector3[lane][side] = {decision[3][lane][side], decision[3][lane][side] ? input3[lane][1] : input3[lane][0]};
-      assign vector4[lane][side] = {decision[4][lane][side], decision[4][lane][side] ? input4[lane][1] : input4[lane][0]};
+      assign vector1[lane][side] = {choice[1], choice[1] ? input1[lane][1] : input1[lane][0]};
+      assign vector2[lane][side] = {choice[2], choice[2] ? input2[lane][1] : input2[lane][0]};
+      assign vector3[lane][side] = {choice[3], choice[3] ? input3[lane][1] : input3[lane][0]};
+      assign vector4[lane][side] = {choice[4], choice[4] ? input4[lane][1] : input4[lane][0]};
     end
   end
 
