@@ -339,9 +339,9 @@ The testbench was seen to fail on three deliberate faults, each then undone:
 - the stage 3 register exchange taking the wrong predecessor's vector, at NPAIR = 2
   (``iteration 0 state 0 path 11010, expected 11011``).
 
-Its trellis
-was also compared once with the reference model (``model/sova_model.py``) over 2,005 steps, with
-no difference in decisions, metric differences, partial paths or best states.
+The testbench's trellis was also compared once with the reference model (``model/sova_model.py``)
+over 2,005 steps, with no difference in decisions, metric differences, partial paths or best
+states.
 
 Open items
 ==========
