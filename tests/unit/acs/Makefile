@@ -24,7 +24,7 @@ package:
 	cd $(ROOT) && python3 rtl/sova_acs_pkg.py --check
 
 sim4 sim2: sim%:
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -GNPAIR=$* -GFRAMES=$(FRAMES) \
+	verilator --binary --timing -j $(THREADS) -Wno-INITIALDLY -GNPAIR=$* -GFRAMES=$(FRAMES) \
 	  --top-module tb_sova_acs_array -Mdir $(BUILD)/sim$* -o tb $(RTL) tb_sova_acs_array.sv
 	$(BUILD)/sim$*/tb +seed=$(SEED)
 
