@@ -332,8 +332,7 @@ def generate(schedules):
     return "\n".join(lines) + "\n"
 
 
-def rst_table(npair, order):
-    period = iter_cycles(npair)
+def rst_table(order):
     cycles = sorted({c for (_, c) in order})
     header = ["cycle"] + [f"stage {s}" for s in range(STAGES)]
     body = []
@@ -371,6 +370,9 @@ def main():
         chains, taps, _ = build_networks(npair, order)
         registers = sum(chains.values())
         fan_in = max(len(v) for v in taps.values())
+        if fan_in > 2:
+            print(f"NPAIR {npair}: sova_acs_link takes at most two taps per input")
+            failed = True
         print(f"NPAIR {npair}: iteration {iter_cycles(npair)} cycles, {registers} chain registers, "
               f"at most {fan_in} taps per input")
     maps = survivor_map({n: schedules[n][1] for n in schedules})
@@ -391,7 +393,7 @@ def main():
 
     if args.table:
         for npair in SIZES:
-            print(rst_table(npair, schedules[npair][1]))
+            print(rst_table(schedules[npair][1]))
 
     path = pathlib.Path(__file__).with_name("sova_acs_pkg.sv")
     text = generate(schedules)
