@@ -298,6 +298,9 @@ NPAIR      run                                                               lea
 2          overrun bursts of 90 cycles                                       10
 =========  ================================================================  ============
 
+The units as Yosys reads them (``read_slang``, ``proc`` and the mutant check's clean-up passes)
+pass the same bench, which matters because the mutant check simulates that form.
+
 A gap every 83 pairs lands on every alignment modulo 80, the period of segments (16) and
 iterations (5) together, which is where a sweep can run ahead of the release. We checked that the
 bench fails on wrong lines: without the XOR that turns m(r+6) into the competitor state, bit 4
