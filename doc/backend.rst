@@ -299,7 +299,8 @@ NPAIR      run                                                               lea
 =========  ================================================================  ============
 
 The units as Yosys reads them (``read_slang``, ``proc`` and the mutant check's clean-up passes)
-pass the same bench, which matters because the mutant check simulates that form.
+pass the seven NPAIR = 4 runs of the same bench, which matters because the mutant check simulates
+that form.
 
 A gap every 83 pairs lands on every alignment modulo 80, the period of segments (16) and
 iterations (5) together, which is where a sweep can run ahead of the release. We checked that the
