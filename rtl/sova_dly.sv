@@ -173,9 +173,12 @@ module sova_dly #(
   );
 
   // PAIR REGISTER
+  // One comparison per slot: a variable part-select write is read differently by some simulators.
   always_ff @(posedge gclk) begin
-    if (capture) begin
-      pairs[11 * capture_slot +: 11] <= capture_macro ? rdata[1][10:0] : rdata[0][10:0];
+    for (int slot = 0; slot < STEPS; slot++) begin
+      if (capture & (capture_slot == 3'(slot))) begin
+        pairs[11 * slot +: 11] <= capture_macro ? rdata[1][10:0] : rdata[0][10:0];
+      end
     end
   end
 

@@ -237,9 +237,12 @@ module sova_tbu #(
   logic [5:0]      out_position;
   logic            out_last;
 
+  // One comparison per slot: a variable part-select write is read differently by some simulators.
   always_ff @(posedge gclk) begin
-    if (active & (phase == ISSUE) & decoding) begin
-      buffer[STEPS * decode_slot +: STEPS] <= trace_state[5:1];
+    for (int slot = 0; slot < BLOCK; slot++) begin
+      if (active & (phase == ISSUE) & decoding & (decode_slot == 4'(slot))) begin
+        buffer[STEPS * slot +: STEPS] <= trace_state[5:1];
+      end
     end
   end
 
