@@ -92,9 +92,10 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
        end. Prints cycles per bit and the latency in cycles.
      - throughput, R1, R9; activity for power
    * - ``rates``
-     - Cases ``clean12``, ``r12``, ``r23``, ``r34``, ``r56`` and ``r78``, 1,400 pairs each (2,000
-       for ``clean12``), each after a core reset with its own pattern, in chunks of full rate,
-       bursts of 5, random legal timing and one pair in 3.
+     - Cases ``clean12``, ``r12``, ``r23``, ``r34``, ``r56`` and ``r78``, 1,400 pairs each, each
+       after a core reset with its own pattern, in chunks of full rate, bursts of 5, random legal
+       timing and one pair in 3. ``clean12`` runs with a PERIOD of 0 and only position 0 of the
+       masks set, so that any period other than 1 would flag its pairs.
      - every code rate, pattern check
    * - ``lowrate``
      - Case ``r56``. A gap of 40 to 190 cycles after each of 160 pairs in a row from pair 250,
@@ -214,13 +215,13 @@ Where the interface specification leaves a choice, the bench takes the reading b
   counters. A configuration that the core received but had not applied when ``rst_n`` came is not
   specified, so the 7/8 pattern is accepted there as well.
 - ``ahb_haddr[11:6]`` is decoded in full, so every address from 0x024 to 0xFFC reads 0.
+- RATE may read back a written PERIOD of 0 as 0 or as 1.
 
 Not covered
 ===========
 
 - Counter saturation at 0xFFFFFFFF needs 4 x 10^9 events and is not simulated.
 - NPAIR = 2 is not built. The bench uses the NPAIR = 4 contract of 5 pairs in 12 cycles.
-- A PERIOD of 0 is never written, so its reading back as 0 or 1 is not checked.
 - The metastable outcome of the reset synchronizer is emulated, not simulated.
 - Scan shift is left to its own script. The bench holds ``scan_en`` and ``scan_mode`` low.
 - Gate-level runs, coverage and mutants are run by signoff on this bench. R5, R6, R7 and R13 are
