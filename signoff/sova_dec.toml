@@ -32,6 +32,22 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "ahb_hreadyout"]
+reason = "the slave has no wait states and no error response, so HREADYOUT is always high and HRESP always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[7]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit at 7 or from 15 up (CTRL 2:0, RATE 2:0, PUNCT 14:8 and 6:0)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
