@@ -72,26 +72,26 @@ sqrt(A\ :sub:`core` / 2), rounded up to the 0.27 um row, and its width twice tha
 the 0.054 um site. The die adds 1.08 um on every side (the flow's 1 um core margin rounded up to
 four rows), which holds the pins. The hook writes its figures to ``2_core_size.rpt``.
 
-The first synthesis of the full RTL (NPAIR = 4) gives these figures:
+The first netlist that reached placement (RTL 1b1ba82, NPAIR = 4) gives these figures:
 
 =====================================  ==============
 item                                   value
 =====================================  ==============
-cells after synthesis                  55,688
-flops (DFFHQNx1, plus one with reset)  8,097 (+1)
-cell area                              6,970.0 um2
-added by scan replacement              590.3 um2
+cells after synthesis                  56,314
+flops (DFFHQNx1, plus one with reset)  8,125 (+1)
+cell area                              7,020.4 um2
+added by scan replacement              592.3 um2
 macros (6 x 128x64, 2 x 256x32)        2,869.2 um2
-sum                                    10,429.5 um2
-core at 46 %                           22,672.8 um2
-core, rounded to rows and sites        213.354 x 106.650 um
+sum                                    10,481.9 um2
+core at 46 %                           22,786.7 um2
+core, rounded to rows and sites        213.840 x 106.920 um
 utilization of that core               45.8 %
-die                                    215.514 x 108.810 um
+die                                    216.000 x 109.080 um
 =====================================  ==============
 
 The flops match the plan's estimate of 8,000, but there are a third more cells than its 42,000
-and 7,560 um2 after scan against its 5,500 um2, so the core is 213 x 107 um rather than the
-planned 191 x 95 um. Of the flops, the path-compare unit holds 2,605, each ACS array about
+and 7,613 um2 after scan against its 5,500 um2, so the core is 214 x 107 um rather than the
+planned 191 x 95 um. Of the flops, the path-compare unit holds 2,633, each ACS array about
 1,830 and the reliability unit 897. The outline is fixed at RTL freeze.
 
 Floorplan

@@ -1,0 +1,54 @@
+====
+Runs
+====
+
+One row for each run of the flow on the full RTL. Timing is at the slow corner (setup) and the
+fast corner (hold), with ideal clocks before the tree, 5 % derates and the clock uncertainties.
+Overflow is the placer's routing estimate, and DRC is the early grid check (``make check-grid``).
+Area is the placed cell and macro area with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 8 12 10 10 14
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS clk (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC markers
+     - area (um2)
+   * - synth_pcu
+     - working tree
+     - synthesis failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - restarted_synth
+     - working tree
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9,896 (43 %)
+   * - place_1b1ba82
+     - 1b1ba82
+     - placement
+     - +228.9
+     - 0
+     - -9.8 (90 endpoints)
+     - 0.10 % of tiles
+     - 0
+     - 10,405 (46 %)
+
+- ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
+  ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
+- ``restarted_synth``: see ``restarted_synth.rst``.
+- ``place_1b1ba82``: the first placed netlist, which set the outline. See ``place_1b1ba82.rst``.
