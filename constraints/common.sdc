@@ -1,5 +1,3 @@
-# Callers set clk_period, hclk_period and scan_level (0, 1 or an empty string for the flow).
-
 # CORE CLOCK
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 38 [get_clocks clk]
@@ -25,7 +23,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
 # TEST MODE
-# The flow leaves scan_en and scan_mode free, so that repair sees shift paths too.
+# The mode file sets scan_level to 0 (func) or 1 (shift). The flow leaves it empty,
+# and scan_en and scan_mode free, so that repair sees the shift paths too.
 if {$scan_level ne ""} {
   # Scan enable selects shift (1) or capture and functional timing (0).
   set_case_analysis $scan_level [get_ports scan_en]

@@ -158,7 +158,8 @@ M5     vertical    0.12      2.5       over each SRAM, to its M4 supply bars
 =====  ==========  ========  ========  =======================================
 
 - M5 straps are 0.12 um, since the kit's deck rejects M5 widths that are even multiples of
-  24 nm, such as 0.096 um.
+  24 nm, such as 0.096 um. pdngen refuses 0.096 um on M5 too (PDN-0114), by the technology
+  LEF's width table.
 - pdngen's default via arrays between M6 and M7 put the cuts 34 nm apart against the deck's
   45 nm (V6.S.1-2-3). The M6 to M7 connection therefore has ``-cut_pitch {0.34 0.08}``.
 - The fakeram supply pins are M4 bars across the macro every 0.768 um. The SRAM grid's M5
@@ -193,6 +194,8 @@ whole die it had not finished after 30 minutes.
 Any marker fails the check, except those of the via-width rules Vn.Mn+1.AUX.2, which want a cut
 exactly as wide as the wire above it. That holds only on minimum-width wires, and every via
 array under a supply strap breaks it, in stock blocks too. Those markers are printed as notes.
+With pdngen's own via arrays between M6 and M7 the check reports 7,956 V6.S.1-2-3 markers on
+the first floorplan, and none with the cut pitch above.
 
 Scan
 ====

@@ -11,6 +11,9 @@ export FLOW_VARIANT ?= main
 VERILOG_FILES ?= $(addprefix $(SOVA_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(SOVA_ROOT)/design.json"))["files"]))'))
 export VERILOG_FILES
 export SDC_FILE = $(SOVA_ROOT)/flow/sova_dec.sdc
+# ORFS unsets SDC_FILE after synthesis, so the clock-tree stage reads the SDC again
+# from SOVA_SDC. Its port delays need the tree, and it sources constraints/ relative
+# to the repository root, where make runs.
 export SOVA_SDC = $(SDC_FILE)
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \

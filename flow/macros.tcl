@@ -1,8 +1,3 @@
-# The survivor banks form a 2 x 2 block at the south, west pair mirrored so that all
-# four pin edges face the trace-back channel. The delay macros stand east of it,
-# south of array B, and the competitor banks fill the two east corners. fakeram pins
-# are all on the macro's west edge.
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -53,8 +48,10 @@ proc put_macro {name x y orientation} {
 }
 
 # SURVIVOR BANKS
-# The trace-back channel is 14 um wide, which leaves 5 um in front of each pin edge
-# after the 2 um halos and room for the trace-back logic between.
+# fakeram pins are all on the macro's west edge. The banks form a 2 x 2 block at the
+# south, the west pair mirrored so that all four pin edges face the trace-back
+# channel. The channel is 14 um wide, which leaves 5 um in front of each pin edge
+# after the 2 um halos, and room for the trace-back logic between.
 lassign [macro_size [lindex $survivors 0]] bank_width bank_height
 set channel 14.0
 set centre [expr {round(0.445 * $core_width / 0.054) * 0.054}]

@@ -1,7 +1,3 @@
-# Pins are placed by name pattern on the edges that face their logic: symbols west,
-# soft bits east between the competitor banks, AHB and scan north over the register
-# block, and the clocks and core reset at the middle of the north edge.
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -9,6 +5,9 @@ set die_width [expr {double([$die xMax]) / $micron}]
 set die_height [expr {double([$die yMax]) / $micron}]
 
 # PORT GROUPS
+# Each group sits on the edge that faces its logic: symbols west, soft bits east
+# between the competitor banks, AHB and scan north over the register block, and the
+# clocks and core reset at the middle of the north edge.
 set groups {west_symbols sym_* east_bits dec_* north_clocks {rst_n clk hclk} north_ahb ahb_* north_scan scan_*}
 set placed {}
 foreach {group patterns} $groups {

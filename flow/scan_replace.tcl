@@ -1,7 +1,3 @@
-# Every flop becomes the mux-D scan flop of the same edge and drive. The flops of the
-# rst_n synchroniser have an asynchronous reset and no scan twin, so they stay. The
-# chains are stitched after global placement, and SI stays open until then.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -49,6 +45,9 @@ while {$grown} {
   }
 }
 
+# SCAN FLOPS
+# Every other flop becomes the mux-D scan flop of the same edge and drive. SI stays
+# open until the chains are stitched after global placement.
 set replaced 0
 set kept {}
 foreach inst [$block getInsts] {

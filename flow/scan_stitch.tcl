@@ -1,9 +1,4 @@
-# Eight chains by location: seven on clk and one on hclk. Each chain stays in its
-# own clock domain, and a synchroniser's first stage is always followed by its
-# second stage, so that no chain ends on it and it feeds no other flop.
-
 set block [ord::get_db_block]
-set db [ord::get_db]
 set chain_count $::env(SOVA_SCAN_CHAINS)
 set core_chains [expr {$chain_count - 1}]
 
@@ -183,7 +178,8 @@ proc port_position {name} {
 }
 
 # CHAIN ORDER
-# Core flops are cut into seven slices from west to east of equal length, and
+# Seven chains on clk and one on hclk, so that no chain crosses a domain. The clk
+# flops are cut into seven slices of equal length from west to east, and
 # falling-edge flops lead their chain so that each one shifts once a cycle.
 set chains {}
 foreach {port slices first_chain} [list clk $core_chains 0 hclk 1 $core_chains] {

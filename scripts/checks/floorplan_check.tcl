@@ -1,6 +1,3 @@
-# Usage: openroad -exit scripts/checks/floorplan_check.tcl, with FLOORPLAN_ODB and
-# PLACED_ODB set. Prints one line a target and exits 1 on any miss.
-
 set passed 0
 set failed 0
 

@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# The floorplan check must fail on a floorplan with one survivor bank turned to face
-# away from the trace-back channel.
 set -euo pipefail
 
 floorplan=$1
 placed=$2
 out=${3:-build/flow/floorplan_check_test}
 mkdir -p "$out"
+
+# ONE SURVIVOR BANK TURNED AWAY FROM ITS CHANNEL
 
 cat > "$out/turn_macro.tcl" <<'TCL'
 set db [odb::dbDatabase_create]
