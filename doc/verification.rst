@@ -111,7 +111,8 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
        5 in the early case. ``rst_n`` in mid-traffic with junk at edges 0 to 3 and the stream from
        edge 4 in the late case. A write and read-back of PUNCT in the first ``hclk`` cycle after
        each rise. Then a reset with no pair, whose snapshot must be all zero with SYNCED and
-       CFG_APPLIED clear.
+       CFG_APPLIED clear. Last, the 7/8 pattern is sent, the core is reset and a rate 1/2 stream
+       follows with no new transfer, which must run under the defaults with CFG_APPLIED clear.
      - R2, R12, core reset, opening
    * - ``reset_ahb``
      - Case ``corrupt`` at random legal timing. ``ahb_hresetn`` twice in mid-traffic. Reads in the
@@ -128,7 +129,8 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
    * - ``cdc_reset``
      - ``rst_n`` 1, 3 and 6 ``hclk`` cycles into a snapshot, and ``ahb_hresetn`` 0 and 3 cycles into
        one. ``rst_n`` 0 and 2 cycles into a configuration transfer, and ``ahb_hresetn`` 0, 2 and 5
-       cycles into one (see Resets in the middle of a transfer below).
+       cycles into one. A snapshot and a transfer started while the core is held in reset (see
+       Resets in the middle of a transfer below).
      - R8
    * - ``frames``
      - Case ``frames`` (marks at 0, 100, 101, 250, 777 and 2001, five corrupted flags) with the 3/4
@@ -181,6 +183,10 @@ none, and a torn pattern gives another count in nearly every case.
   reset must follow the inverse masks, the defaults or the 7/8 pattern throughout.
 - ``ahb_hresetn`` during the same transfer, in mid-traffic. One frame mark is placed right after
   the reset, and from it the stream must follow the 7/8 pattern, the inverse masks or the defaults.
+- A snapshot and a transfer of the inverse masks that start one ``hclk`` cycle after ``rst_n``
+  falls, with ``rst_n`` held for 16 cycles. The interface specification leaves no choice here. The
+  snapshot must return the cleared counters, and the stream after the reset must follow the
+  inverse masks.
 
 Four-state run
 ==============
