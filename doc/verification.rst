@@ -18,11 +18,11 @@ Decoded stream
 The bench records the ``clk`` edge at which every pair is accepted. L and R are the values of
 ``LATENCY_STEPS`` and ``RELEASE_CYCLES`` that the interface specification (section Decoded output)
 takes from the shared constants package, at present L = 257 and R = 2. Bit k must be presented in
-exactly the cycle that follows edge E + R, where E is the edge that accepted pair k + L. A bit that comes early, late
-or without its pair fails the run, and so does a missing bit. Every presented bit must equal the
-model's bit and reliability, and its frame flag must equal the one sent with pair k. While
-``dec_valid`` is low, ``dec_bit``, ``dec_rel`` and ``dec_frame`` must be 0, and ``scan_out`` must be
-0 in every cycle because ``scan_mode`` is low.
+exactly the cycle that follows edge E + R, where E is the edge that accepted pair k + L. A bit that
+comes early, late or without its pair fails the run, and so does a missing bit. Every presented bit
+must equal the model's bit and reliability, and its frame flag must equal the one sent with pair k.
+While ``dec_valid`` is low, ``dec_bit``, ``dec_rel`` and ``dec_frame`` must be 0, and ``scan_out``
+must be 0 in every cycle because ``scan_mode`` is low.
 
 For every bit the bench finds the pair that was accepted R cycles before it. The distance in steps
 is printed as ``FIGURE latency_steps``, and it must be the same for every bit of every run. Where
