@@ -19,7 +19,10 @@ target          what it runs                                 database
 ==============  ===========================================  ===============================
 
 ``cts``, ``route`` and ``final`` call the ORFS stages of the same names. The flow uses 6 threads
-(``NUM_CORES``), and ``FLOW_VARIANT`` selects the build folder.
+(``NUM_CORES``), and ``FLOW_VARIANT`` selects the build folder. Two runs must never share a
+variant, since ORFS writes every stage's database and log under fixed names there. A run that is
+recorded synthesizes a committed RTL, exported with ``git archive`` under
+``build/flow/rtl_snapshot/`` and passed as ``VERILOG_FILES``.
 
 Technology set-up
 =================

@@ -51,7 +51,8 @@ Area is the placed cell and macro area with the utilization of the core.
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
 - ``restarted_synth``: see ``restarted_synth.rst``.
-- ``place_1b1ba82``: the first placed netlist, which set the outline. See ``place_1b1ba82.rst``.
+- ``place_1b1ba82``: the first placed netlist, which set the outline, built in the variant
+  ``r1b1ba82``. See ``place_1b1ba82.rst``.
 
 The early grid DRC was also run on that floorplan with pdngen's own via arrays between M6 and M7,
 which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.

@@ -3,8 +3,12 @@ First placement of the full RTL, 1b1ba82
 ========================================
 
 The RTL at 1b1ba82 (NPAIR = 4) was exported with ``git archive`` and taken through
-``make place`` in 21.5 minutes on 6 threads. It is the first netlist that reached placement, so
-it sets the outline.
+``make place FLOW_VARIANT=r1b1ba82`` in 17 minutes 50 seconds on 6 threads. It is the first
+netlist that reached placement, so it sets the outline.
+
+The same run in the shared ``main`` folder gave the same figures, but another run of that
+variant wrote its databases and logs at the same time, so it was repeated in a variant of its
+own. Every figure below is from the repeat.
 
 Synthesis and outline
 =====================
