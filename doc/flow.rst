@@ -95,7 +95,12 @@ die                                    216.000 x 109.080 um
 The flops match the plan's estimate of 8,000, but there are a third more cells than its 42,000
 and 7,613 um2 after scan against its 5,500 um2, so the core is 214 x 107 um rather than the
 planned 191 x 95 um. Of the flops, the path-compare unit holds 2,633, each ACS array about
-1,830 and the reliability unit 897. The outline is fixed at RTL freeze.
+1,830 and the reliability unit 897.
+
+Until RTL freeze the outline follows the netlist, so every change of outline needs
+``make feeds`` to place the bump landings again. At freeze, ``SOVA_CORE_SIZE`` in
+``flow/config.mk`` fixes the core (width and height in um), and the hook then only reports the
+utilization.
 
 Floorplan
 =========

@@ -46,6 +46,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 export SOVA_UTILIZATION = 0.46
 export SOVA_ASPECT = 0.5
 export SOVA_MARGIN = 1.08
+export SOVA_CORE_SIZE ?=
 export PRE_FLOORPLAN_TCL = $(SOVA_ROOT)/flow/core_size.tcl
 export FOOTPRINT_TCL = $(SOVA_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(SOVA_ROOT)/flow/scan_replace.tcl

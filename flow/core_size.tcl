@@ -33,6 +33,12 @@ set margin $::env(SOVA_MARGIN)
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set height [expr {ceil(sqrt($core_area * $aspect) / 0.27) * 0.27}]
 set width [expr {ceil($height / $aspect / 0.054) * 0.054}]
+
+# At RTL freeze the outline is fixed in SOVA_CORE_SIZE (width and height in um), and
+# the utilization is only reported.
+if {[info exists ::env(SOVA_CORE_SIZE)] && [llength $::env(SOVA_CORE_SIZE)] == 2} {
+  lassign $::env(SOVA_CORE_SIZE) width height
+}
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
 
