@@ -53,8 +53,9 @@ Synthesis maps at the slow corner (``CORNER = WC``), and every later stage loads
   use SLVT. The specification allows SLVT on at most 28 % of the instances, which
   ``check-floorplan`` counts after placement.
 - ``ADDER_MAP_FILE`` is empty and ``SYNTH_ARGS = -noabc``. The stock adder map builds carry chains
-  from FAx1 and HAxp5 cells, and ABC's generic pass ahead of mapping lengthens the add-compare-
-  select step, which is the block's critical loop.
+  from FAx1 and HAxp5 cells, which are slow at the SS corner, and the add-compare-select step is
+  the block's critical loop. With these settings the first placement has 229 ps of setup slack
+  on ``clk``. Other settings were not tried.
 - ``DONT_USE_CELLS`` is set on make's command line, since the platform overwrites it in its own
   ``config.mk``. It adds DFFHQx4 to the platform's list because DFFHQx4 has no scan twin.
 - The front end is slang (``SYNTH_HDL_FRONTEND = slang``), and the design is flattened.
