@@ -98,10 +98,11 @@ and 7,613 um2 after scan against its 5,500 um2, so the core is 214 x 107 um rath
 planned 191 x 95 um. Of the flops, the path-compare unit holds 2,633, each ACS array about
 1,830 and the reliability unit 897.
 
-Until RTL freeze the outline follows the netlist, so every change of outline needs
-``make feeds`` to place the bump landings again. At freeze, ``SOVA_CORE_SIZE`` in
-``flow/config.mk`` fixes the core (width and height in um), and the hook then only reports the
-utilization.
+The outline was set from this netlist and is held in ``SOVA_CORE_SIZE`` (``flow/config.mk``,
+width and height in um), so that the bump landings stay valid while the RTL changes. The hook
+still derives the 46 % core from each netlist and reports it beside the one in use, and
+``check-floorplan`` fails when the utilization leaves 45 to 47 %. A new outline needs
+``make feeds`` to place the landings again. The outline is fixed at RTL freeze.
 
 Floorplan
 =========

@@ -34,8 +34,10 @@ set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set height [expr {ceil(sqrt($core_area * $aspect) / 0.27) * 0.27}]
 set width [expr {ceil($height / $aspect / 0.054) * 0.054}]
 
-# At RTL freeze the outline is fixed in SOVA_CORE_SIZE (width and height in um), and
-# the utilization is only reported.
+set derived [format "%.3f x %.3f" $width $height]
+
+# Once set, the outline is held in SOVA_CORE_SIZE (width and height in um), so that
+# the bump landings stay valid. The size derived from this netlist is still reported.
 if {[info exists ::env(SOVA_CORE_SIZE)] && [llength $::env(SOVA_CORE_SIZE)] == 2} {
   lassign $::env(SOVA_CORE_SIZE) width height
 }
@@ -49,6 +51,7 @@ foreach {label value} [list \
     "scan replacement (um2)" [format %.1f $scan_area] \
     "macros (um2)" [format %.1f $macro_area] \
     "target utilization" $utilization \
+    "core at the target (um)" $derived \
     "core (um)" [format "%.3f x %.3f" $width $height] \
     "utilization at floorplan" [format %.4f [expr {($cell_area + $scan_area + $macro_area) / ($width * $height)}]] \
     "CORE_AREA" $::env(CORE_AREA) \
