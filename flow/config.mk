@@ -65,9 +65,4 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
 
-# CLOCK TREE
-# The tree's own repair is skipped. The clock-tree stage sources the SDC again with
-# propagated clocks and then repairs.
-export SKIP_CTS_REPAIR_TIMING = 1
-
 export SKIP_REPORT_METRICS ?= 0
