@@ -49,6 +49,7 @@
       "+test=reset_ahb",
       "+test=ahb",
       "+test=cdc_reset",
+      "+test=cdc_reset +hclk_ns=7.37",
       "+test=frames",
       "+test=extreme"
     ],

@@ -64,7 +64,8 @@ Clocks and inputs
 
 ``clk`` runs at ``+period_ns``. ``hclk`` runs at 2.502 ns with a start offset of 0.377 ns, so its
 phase against ``clk`` walks through a whole ``clk`` period every 625 cycles and the handshakes meet
-every alignment. Inputs change in the middle of the cycle of their clock. The symbol driver keeps
+every alignment. One run repeats the reset trials with ``hclk`` at 7.37 ns, because a ratio near
+2 to 1 lets a fault in a held handshake value pass unseen. Inputs change in the middle of the cycle of their clock. The symbol driver keeps
 the source contract of at most 5 pairs in any 12 cycles in every run but the overrun run, and the
 bench fails if it ever breaks it. Whenever ``sym_valid`` is low the other ``sym_`` inputs carry
 random values.
@@ -88,8 +89,8 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
      - covers
    * - ``workload``
      - Case ``work``, 12,500 pairs at exactly 5 in 12 cycles with the 7/8 pattern programmed
-       first. Every bit, OVERRUNS at 0, snapshots in flight at bits 2,000 and 8,000 and one at the
-       end. Prints cycles per bit and the latency in cycles.
+       first. Every bit, OVERRUNS at 0, a snapshot in flight every 500 bits and one at the end.
+       Prints cycles per bit and the latency in cycles.
      - throughput, R1, R9; activity for power
    * - ``rates``
      - Cases ``clean12``, ``r12``, ``r23``, ``r34``, ``r56`` and ``r78``, 1,400 pairs each, each
@@ -103,8 +104,8 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
        stall of 3,000 cycles with an exact snapshot in it, and bursts and short gaps.
      - R11, gaps and a long stall
    * - ``overrun``
-     - The all-zero code word at 6 pairs in 12 cycles for 2,400 cycles between stretches at the
-       contract rate (see Overrun below).
+     - The all-zero code word at 6 pairs in 12 cycles, once in mid-stream and once from the
+       first pair after a core reset (see Overrun below).
      - R1
    * - ``reset_core``
      - ``rst_n`` during a 2,500-cycle gap, with junk pairs at edges 1 to 3 and the stream from edge
@@ -132,6 +133,10 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
        cycles into one. A snapshot and a transfer started while the core is held in reset (see
        Resets in the middle of a transfer below).
      - R8
+   * - ``cdc_reset`` with ``+hclk_ns=7.37``
+     - The same trials with ``hclk`` at 7.37 ns, so that every handshake meets another ratio of
+       the clocks.
+     - R8
    * - ``frames``
      - Case ``frames`` (marks at 0, 100, 101, 250, 777 and 2001, five corrupted flags) with the 3/4
        pattern. Then again with the masks swapped between marks 250 and 777, written as three
@@ -152,13 +157,16 @@ Overrun
 
 The bench cannot tell from outside which pair is dropped, and without the model in the bench it
 cannot predict the decode of a stream with unknown gaps. The overrun run therefore sends the
-all-zero code word, whose decode is 0 with reliability 63 whatever is dropped, with a random frame
-flag on one pair in eight. Four hundred pairs go at the contract rate, 1,200 pairs at 6 in 12
-cycles, then a gap of 36 cycles lets the input buffer empty, and 600 pairs follow at the contract
-rate.
+all-zero code word, whose decode is 0 with reliability 63 whatever is dropped. The first stream
+has a random frame flag on one pair in eight. Four hundred pairs go at the contract rate, 1,200
+pairs at 6 in 12 cycles, then a gap of 36 cycles lets the input buffer empty, and 600 pairs follow
+at the contract rate. The second stream follows a core reset and has no frame flag. It starts
+with 240 pairs at 6 in 12 cycles, so pairs are dropped before any bit leaves, and then 600 pairs
+follow at the contract rate.
 
 Each presented bit k tells which sent pair was accepted as pair k + L, because that pair's edge
-lies R cycles before the bit. From this the bench knows every drop and checks the following:
+lies R cycles before the bit. From this the bench knows every drop after the first L pairs, and
+the number of drops before them, and checks the following:
 
 - No pair sent at the contract rate is dropped.
 - Every bit carries the frame flag of the pair that was accepted as pair k.
@@ -183,6 +191,8 @@ none, and a torn pattern gives another count in nearly every case.
   reset must follow the inverse masks, the defaults or the 7/8 pattern throughout.
 - ``ahb_hresetn`` during the same transfer, in mid-traffic. One frame mark is placed right after
   the reset, and from it the stream must follow the 7/8 pattern, the inverse masks or the defaults.
+  Once CFG_BUSY has cleared, a second mark must apply the defaults, which the slave sends after
+  its reset.
 - A snapshot and a transfer of the inverse masks that start one ``hclk`` cycle after ``rst_n``
   falls, with ``rst_n`` held for 16 cycles. The interface specification leaves no choice here. The
   snapshot must return the cleared counters, and the stream after the reset must follow the
