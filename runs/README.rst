@@ -47,12 +47,27 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0.10 % of tiles
      - 0
      - 10,405 (46 %)
+   * - place_f9cd392
+     - f9cd392
+     - placement
+     - +209.9
+     - 0
+     - -10.1 (89 endpoints)
+     - 0.09 % of tiles
+     - 0
+     - 10,351 (45 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
 - ``restarted_synth``: see ``restarted_synth.rst``.
 - ``place_1b1ba82``: the first placed netlist, which set the outline, built in the variant
   ``r1b1ba82``. See ``place_1b1ba82.rst``.
+
+- ``place_f9cd392``: the RTL at f9cd392 on the outline held from 1b1ba82 (utilization 45.6 % at
+  the floorplan). The worst ``clk`` path is again the path-compare queue's write enable, from
+  ``acs_b_fresh`` to ``u_pcu.banks[1].u_queue.data[3][12]``, 973.5 ps through 15 cells.
+  ``check-floorplan`` (56 passed), ``check-feeds``, the floorplan check's test, ``check-grid`` and
+  ``early`` pass.
 
 The early grid DRC was also run on that floorplan with pdngen's own via arrays between M6 and M7,
 which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
