@@ -322,6 +322,7 @@ Technology set-up
 =================
 
 A script in the repository builds, under ``build/``, a copy of the ASAP7 platform with M8, M9, V7
-and V8 removed from the technology LEF, the routing layer list and the extraction rules, and
-nothing else changed. Sign-off reads that LEF. A KLayout script counts the shapes on M8 and M9 of
+and V8 removed from the technology LEF, the routing layer list and the extraction rules. The cut
+V9 and the pad layer above M9 go with them, because V9 would otherwise join M7 straight to the pad
+layer, a cut that the kit does not have. Nothing is widened or added. Sign-off reads that LEF. A KLayout script counts the shapes on M8 and M9 of
 the final GDS and fails on any.
