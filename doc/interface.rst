@@ -85,11 +85,14 @@ accepted at edge E, bit k is presented in the cycle that follows edge E + R, whe
 =================  =====  =============================================================
 constant           value  meaning
 =================  =====  =============================================================
-``LATENCY_STEPS``  L      latency in steps, the same for every bit and every input timing
-``RELEASE_CYCLES`` R      cycles from accepting pair k+L to presenting bit k
+``LATENCY_STEPS``  257    latency in steps, the same for every bit and every input timing
+``RELEASE_CYCLES`` 2      cycles from accepting pair k+L to presenting bit k
 =================  =====  =============================================================
 
-The values of L and R are given in ``sova_pkg`` and repeated here once the RTL is settled. Bits
+The plan budgeted 245 steps. The delay line needs 180 steps rather than 175 for the trace-back's
+bits to reach array B in time, and the buffer of 10 pairs can run ahead of array B while it fills
+above the rate, which adds 6 steps. The back-end notes give the budget as built. At the full rate
+the latency is 257 x 2.4 + 2, about 619 cycles. Bits
 0 to L-1 of the stream after a reset need pairs L to 2L-1; the last L bits of a stream stay inside
 until more pairs arrive. While ``dec_valid`` is low, ``dec_bit``, ``dec_rel`` and ``dec_frame``
 are 0.
@@ -176,12 +179,18 @@ offset   name          type  reset       fields
   file and sent by a second transfer as soon as the first ends, so the core always ends with the
   last values written.
 - A transfer with CLEAR set clears the four core counters when the core receives it.
+- Any write to CTRL starts a transfer, a write of SNAP alone too.
+- PERIOD reads back as written. A PERIOD of 0 is applied as 1.
+- The transfer of the defaults after an AHB reset does not set CFG_BUSY.
+- A read of STATUS in the data phase of the write that starts a transfer still shows CFG_BUSY
+  clear, because the bit is set at the edge that ends that data phase.
 - Writing 1 to SNAP starts a snapshot. SNAP_BUSY is set until the four counter registers and
   SYNCED and CFG_APPLIED hold values that the core captured in one ``clk`` cycle after the request.
   SNAP while a snapshot is busy is ignored.
 - SYNCED (snapshot) is set when the core has seen a frame mark since its reset. CFG_APPLIED
   (snapshot) is set when the core has applied a configuration from a transfer since its reset.
-- The core counters are 32 bits and saturate at 0xFFFFFFFF. BITS counts every presented bit,
+- The core counters are 32 bits and saturate at 0xFFFFFFFF. A clear sets them to 0 in one
+  ``clk`` cycle, and events of that cycle count after it. BITS counts every presented bit,
   ERRORS the monitor's channel errors, OVERRUNS the dropped pairs and MISMATCHES the pattern
   mismatches.
 
