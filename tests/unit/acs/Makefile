@@ -24,6 +24,7 @@ package:
 	cd $(ROOT) && python3 rtl/sova_acs_pkg.py --check
 
 sim4 sim2: sim%:
+	mkdir -p $(BUILD)/sim$*
 	verilator --binary --timing -j $(THREADS) -Wno-INITIALDLY -GNPAIR=$* -GFRAMES=$(FRAMES) \
 	  --top-module tb_sova_acs_array -Mdir $(BUILD)/sim$* -o tb $(RTL) tb_sova_acs_array.sv
 	$(BUILD)/sim$*/tb +seed=$(SEED)

@@ -18,9 +18,11 @@ CSR_RUNS := +clk_ps=1250+phase_ps=313 +clk_ps=1250+phase_ps=1101 +clk_ps=1252+ph
 all: infra csr csr_x
 
 $(BUILD)/infra/Vtb_infra: tb_infra.sv $(INFRA_RTL)
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module tb_infra --Mdir $(BUILD)/infra -o Vtb_infra tb_infra.sv $(INFRA_RTL) >$(BUILD)/infra.build.log 2>&1 || (cat $(BUILD)/infra.build.log; false)
 
 $(BUILD)/csr/Vtb_csr: tb_csr.sv $(CSR_RTL)
+	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module tb_csr --Mdir $(BUILD)/csr -o Vtb_csr tb_csr.sv $(CSR_RTL) >$(BUILD)/csr.build.log 2>&1 || (cat $(BUILD)/csr.build.log; false)
 
 infra: $(BUILD)/infra/Vtb_infra
