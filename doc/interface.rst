@@ -60,11 +60,15 @@ The source sends at most 5 pairs in any 12 consecutive cycles (in any 20 at NPAI
 Overrun
 -------
 
+A pair is accepted only while fewer than 5 pairs have been accepted in the 11 cycles before it
+(19 at NPAIR = 2), so the accepted stream never exceeds the decoder's rate. A pair beyond the rate
+is dropped: it gets no number, it is not decoded, and the overrun counter counts it. Which pairs
+are dropped therefore follows from the timing of ``sym_valid`` alone. A source that keeps the rate
+never loses a pair.
+
 Accepted pairs wait in an input buffer of 10 pairs until array A takes five of them at the start of
 an iteration. An iteration starts when five pairs wait and the previous iteration started at least
-12 cycles before (20 at NPAIR = 2). A pair that arrives while 10 pairs wait is dropped: it gets no
-number, it is not decoded, and the overrun counter counts it. A source that keeps the rate never
-fills the buffer.
+12 cycles before (20 at NPAIR = 2). At the rate the buffer never fills.
 
 Pattern check
 -------------
@@ -90,8 +94,8 @@ constant           value  meaning
 =================  =====  =============================================================
 
 The plan budgeted 245 steps. The delay line needs 180 steps rather than 175 for the trace-back's
-bits to reach array B in time, and the buffer of 10 pairs can run ahead of array B while it fills
-above the rate, which adds 6 steps. The back-end notes give the budget as built. At the full rate
+bits to reach array B in time. The back-end notes give the budget as built, with the margin of
+each stage. At the full rate
 the latency is 257 x 2.4 + 2, about 619 cycles. Bits
 0 to L-1 of the stream after a reset need pairs L to 2L-1; the last L bits of a stream stay inside
 until more pairs arrive. While ``dec_valid`` is low, ``dec_bit``, ``dec_rel`` and ``dec_frame``

@@ -50,12 +50,33 @@ module sova_in #(
   end
 
   // ACCEPT OR DROP
-  logic [3:0] count;                             // pairs waiting for array A
-  logic       full;
+  // A pair is taken only while fewer than 5 pairs were taken in the previous ITER - 1 cycles. The
+  // taken stream then never runs faster than array A, so no later stage falls behind its budget.
+  localparam int WINDOW = ITER - 1;
+  logic [3:0]        count;                      // pairs waiting for array A
+  logic [WINDOW-1:0] taken;                      // bit i: a pair was taken i + 1 cycles ago
+  logic [4:0]        taken_recent;               // pairs taken in the last WINDOW - 1 cycles
+  logic              room;
 
-  assign full = count == 4'(BUFFER);
-  assign pair_acc = valid_q & ~full;
-  assign ovr = valid_q & full;
+  always_comb begin
+    taken_recent = '0;
+    for (int i = 0; i < WINDOW - 1; i++) begin
+      taken_recent = taken_recent + 5'(taken[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= '0;
+      room <= 1'b1;
+    end else begin
+      taken <= {taken[WINDOW-2:0], pair_acc};
+      room <= (taken_recent + 5'(pair_acc)) < 5'(HALF);
+    end
+  end
+
+  assign pair_acc = valid_q & room;
+  assign ovr = valid_q & ~room;
   assign pair_data = data_q;
 
   // INPUT BUFFER
@@ -65,6 +86,8 @@ module sova_in #(
 
   always_ff @(posedge clk) begin
     if (pair_acc) begin
+      assert (count < 4'(BUFFER))
+        else $error("sova_in: a pair taken at the rate found the input buffer full");
       buffer[write_index] <= data_q;
     end
   end

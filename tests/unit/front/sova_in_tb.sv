@@ -79,11 +79,15 @@ module sova_in_tb;
   bit          model_applied;
   int          model_position;
   bit          model_mis;
+  bit          taken_history [32];                // pairs taken in the last cycles, newest first
 
   task automatic model_reset();
     waiting.delete();
     since_start = ITER;
     model_waiting = 0;
+    for (int i = 0; i < 32; i++) begin
+      taken_history[i] = 1'b0;
+    end
     model_check = 1'b1;
     model_period = 1;
     model_x = 7'h7f;
@@ -124,6 +128,14 @@ module sova_in_tb;
     errors++;
   endtask
 
+  function automatic int taken_recent();
+    int sum = 0;
+    for (int i = 0; i < ITER - 1; i++) begin
+      sum += int'(taken_history[i]);
+    end
+    return sum;
+  endfunction
+
   task automatic check_cycle();
     bit valid;
     bit start;
@@ -134,7 +146,7 @@ module sova_in_tb;
       model_pending = 1'b1;
     end
     start = (model_waiting >= 5) && (since_start >= ITER);
-    acc = valid && (model_waiting != 10);
+    acc = valid && (taken_recent() < 5);
 
     if (pair_acc !== acc) fail($sformatf("pair_acc %0b, expected %0b", pair_acc, acc));
     if (ovr !== (valid & ~acc)) fail($sformatf("ovr %0b, expected %0b", ovr, valid & ~acc));
@@ -193,6 +205,11 @@ module sova_in_tb;
     model_mis = expect_mis;
 
     model_waiting = model_waiting + (acc ? 1 : 0) - (start ? 5 : 0);
+    if (model_waiting > 10) fail("more than 10 pairs wait for array A");
+    for (int i = ITER - 2; i > 0; i--) begin
+      taken_history[i] = taken_history[i - 1];
+    end
+    taken_history[0] = acc;
     since_start = start ? 1 : since_start + 1;
   endtask
 
