@@ -104,8 +104,8 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
        stall of 3,000 cycles with an exact snapshot in it, and bursts and short gaps.
      - R11, gaps and a long stall
    * - ``overrun``
-     - The all-zero code word at 6 pairs in 12 cycles, once in mid-stream and once from the
-       first pair after a core reset (see Overrun below).
+     - A noise-free code word from the bench at 6 pairs in 12 cycles, once in mid-stream and once
+       from the first pair after a core reset (see Overrun below).
      - R1
    * - ``reset_core``
      - ``rst_n`` during a 2,500-cycle gap, with junk pairs at edges 1 to 3 and the stream from edge
@@ -156,13 +156,18 @@ Overrun
 -------
 
 The bench cannot tell from outside which pair is dropped, and without the model in the bench it
-cannot predict the decode of a stream with unknown gaps. The overrun run therefore sends the
-all-zero code word, whose decode is 0 with reliability 63 whatever is dropped. The first stream
-has a random frame flag on one pair in eight. Four hundred pairs go at the contract rate, 1,200
-pairs at 6 in 12 cycles, then a gap of 36 cycles lets the input buffer empty, and 600 pairs follow
-at the contract rate. The second stream follows a core reset and has no frame flag. It starts
-with 240 pairs at 6 in 12 cycles, so pairs are dropped before any bit leaves, and then 600 pairs
-follow at the contract rate.
+cannot predict the decode of a stream with unknown gaps. The overrun run therefore encodes random
+bits itself and sends the code word without noise, at soft values 0 and 15. The input is held at 0
+from 10 pairs before the overrun stretch to its end, so every pair that can be dropped is a 00
+pair of the all-zero state, and the accepted pairs still form a code word. The model decodes such
+a code word to its input bits with reliability 63, and so the bench expects the input bit of the
+sent pair that was accepted as pair k.
+
+The first stream has a random frame flag on one pair in eight. Four hundred pairs go at the
+contract rate, 1,200 pairs at 6 in 12 cycles, then a gap of 36 cycles lets the input buffer empty,
+and 600 pairs follow at the contract rate. The second stream follows a core reset and has no frame
+flag. It starts with 240 pairs at 6 in 12 cycles, so pairs are dropped before any bit leaves, and
+then 600 pairs follow at the contract rate.
 
 Each presented bit k tells which sent pair was accepted as pair k + L, because that pair's edge
 lies R cycles before the bit. From this the bench knows every drop after the first L pairs, and
