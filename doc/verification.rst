@@ -155,29 +155,24 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
 Overrun
 -------
 
-The bench cannot tell from outside which pair is dropped, and without the model in the bench it
-cannot predict the decode of a stream with unknown gaps. The overrun run therefore encodes random
-bits itself and sends the code word without noise, at soft values 0 and 15. The input is held at 0
-from 10 pairs before the overrun stretch to its end, so every pair that can be dropped is a 00
-pair of the all-zero state, and the accepted pairs still form a code word. The model decodes such
-a code word to its input bits with reliability 63, and so the bench expects the input bit of the
-sent pair that was accepted as pair k.
+The interface specification (section Overrun) accepts a pair only while fewer than 5 pairs have
+been accepted in the 11 cycles before it, so the bench predicts every drop from its own
+``sym_valid`` timing. Each accepted pair is numbered as in any other run, and bit k must follow the
+predicted pair k + L by exactly R cycles. OVERRUNS must equal the pairs sent minus the pairs
+accepted, and every stream must drop at least one pair.
+
+Without the model in the bench, the decode of a stream with pairs taken out cannot be predicted.
+The overrun run therefore encodes random bits itself and sends the code word without noise, at
+soft values 0 and 15. The input is held at 0 from 10 pairs before the overrun stretch to its end,
+so every pair that can be dropped is a 00 pair of the all-zero state, and the accepted pairs still
+form a code word. The model decodes such a code word to its input bits with reliability 63, and so
+the bench expects the input bit of the accepted pair k.
 
 The first stream has a random frame flag on one pair in eight. Four hundred pairs go at the
-contract rate, 1,200 pairs at 6 in 12 cycles, then a gap of 36 cycles lets the input buffer empty,
-and 600 pairs follow at the contract rate. The second stream follows a core reset and has no frame
-flag. It starts with 240 pairs at 6 in 12 cycles, so pairs are dropped before any bit leaves, and
-then 600 pairs follow at the contract rate.
-
-Each presented bit k tells which sent pair was accepted as pair k + L, because that pair's edge
-lies R cycles before the bit. From this the bench knows every drop after the first L pairs, and
-the number of drops before them, and checks the following:
-
-- No pair sent at the contract rate is dropped.
-- Every bit carries the frame flag of the pair that was accepted as pair k.
-- OVERRUNS equals the pairs sent minus the pairs accepted, and the pairs accepted are the bits
-  presented plus L, which the release rule gives once the stream has caught up.
-- The drops lie within 2 x 12 below and 12 above one per 12 cycles of the overrun stretch.
+contract rate, 1,200 pairs at 6 in 12 cycles, then a gap of 36 cycles, and 600 pairs at the
+contract rate. The second stream follows a core reset and has no frame flag. It starts with 240
+pairs at 6 in 12 cycles, so pairs are dropped before any bit leaves and only the overruns open the
+monitor's clock gate, and then 600 pairs follow at the contract rate.
 
 Resets in the middle of a transfer
 ----------------------------------
