@@ -189,8 +189,8 @@ none, and a torn pattern gives another count in nearly every case.
   still 0 sixty cycles later. The next snapshot must return the exact counts.
 - ``rst_n`` during a configuration transfer that carries the inverse masks. The stream after the
   reset must follow the inverse masks, the defaults or the 7/8 pattern throughout.
-- ``ahb_hresetn`` during the same transfer, in mid-traffic. One frame mark is placed right after
-  the reset, and from it the stream must follow the 7/8 pattern, the inverse masks or the defaults.
+- ``ahb_hresetn`` for one or two cycles during the same transfer, in mid-traffic. One frame mark
+  is placed right after the reset, and from it the stream must follow the 7/8 pattern, the inverse masks or the defaults.
   Once CFG_BUSY has cleared, a second mark must apply the defaults, which the slave sends after
   its reset.
 - A snapshot and a transfer of the inverse masks that start one ``hclk`` cycle after ``rst_n``
