@@ -83,3 +83,6 @@ check-grid: $(RESULTS)/2_floorplan.odb
 
 clean-flow:
 	rm -rf build/flow/*/asap7/sova_dec/$(FLOW_VARIANT)
+
+# HAND-OFF VIEWS AND LAYOUT CHECKS
+include $(wildcard mk/*.mk)
