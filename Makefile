@@ -22,40 +22,66 @@ export TMPDIR ?= /tmp
 # TECHNOLOGY
 platform: $(PLATFORM_DIR)/.built
 
-$(PLATFORM_DIR)/.built: scripts/platform/build_platform.py
+build/flow/stamps/platform: FORCE
+	@python3 scripts/flow/stamp.py $@ scripts/platform/build_platform.py
+
+$(PLATFORM_DIR)/.built: build/flow/stamps/platform
 	python3 scripts/platform/build_platform.py --target $(PLATFORM_DIR)
 	touch $@
 
 # FLOW STAGES
-# Each stage is a file target, and ORFS runs only that stage (its do- target), so that
-# an RTL edit made while a later stage runs does not start synthesis again.
+# Each stage runs only its own ORFS steps, and is redone when the content of its inputs
+# changes, not their dates, so that a fresh checkout reuses a kept build folder.
 RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SDC_FILES := flow/sova_dec.sdc constraints/common.sdc
+STAMPS := build/flow/stamps/$(FLOW_VARIANT)
+STAMP = python3 scripts/flow/stamp.py
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/1_synth.odb: $(PLATFORM_DIR)/.built $(RTL_FILES) $(SDC_FILES) flow/config.mk
-	$(ORFS) synth
+.PHONY: FORCE
+FORCE:
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/core_size.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ --text "$(DONT_USE)" scripts/platform/build_platform.py $(RTL_FILES) $(SDC_FILES) flow/config.mk
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	@$(STAMP) $@ $< flow/floorplan.mk flow/core_size.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	@$(STAMP) $@ $< flow/place.mk flow/scan_stitch.tcl
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	@$(STAMP) $@ $< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	@$(STAMP) $@ $< flow/route.mk $(wildcard flow/route_*.tcl)
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	@$(STAMP) $@ $< $(wildcard flow/final_*.tcl)
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth | platform
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+$(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
 
 # CHECKS
 early: $(RESULTS)/3_place.odb

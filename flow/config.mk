@@ -40,29 +40,12 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
-# FLOORPLAN
-# The core is sized from the synthesised netlist in the floorplan's first hook, and
-# the pins are placed there too, which also keeps the flow's own pin placer out.
-export SOVA_UTILIZATION = 0.46
-export SOVA_ASPECT = 0.5
-export SOVA_MARGIN = 1.08
-# The outline was set from the first netlist that reached placement (RTL 1b1ba82).
-export SOVA_CORE_SIZE ?= 213.840 106.920
-export PRE_FLOORPLAN_TCL = $(SOVA_ROOT)/flow/core_size.tcl
-export FOOTPRINT_TCL = $(SOVA_ROOT)/flow/pins.tcl
-export POST_FLOORPLAN_TCL = $(SOVA_ROOT)/flow/scan_replace.tcl
-export MACRO_PLACEMENT_TCL = $(SOVA_ROOT)/flow/macros.tcl
-export MACRO_PLACE_HALO = 2 2
-export PDN_TCL = $(SOVA_ROOT)/flow/pdn.tcl
-
-# PLACEMENT
-export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(SOVA_ROOT)/flow/scan_stitch.tcl
-export SOVA_SCAN_CHAINS = 8
-export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
-
 export SKIP_REPORT_METRICS ?= 0
+
+# LATER STAGES
+# Each stage's settings are kept in a file of their own, so that an edit reruns the
+# flow from that stage only.
+include $(SOVA_ROOT)/flow/floorplan.mk
+include $(SOVA_ROOT)/flow/place.mk
+include $(SOVA_ROOT)/flow/cts.mk
+include $(SOVA_ROOT)/flow/route.mk
