@@ -33,7 +33,11 @@ if {$scan_level ne ""} {
 }
 
 # PORT ELECTRICALS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The views SDC sets timing_model, because write_timing_model would count the driving
+# cell into every arc of the model.
+if {![info exists timing_model] || !$timing_model} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
