@@ -303,3 +303,98 @@ target                     holds the design to
 ``check-grid``             the grid's KLayout DRC, as described above
 ``early``                  sign-off's early checks of the SDC, exceptions and taps, both modes
 =========================  ================================================================
+
+Hand-off views
+==============
+
+The block goes to chip integration as a hard macro. ``make views`` writes its views from the
+final database (``6_final.odb``) and the flow's GDS into ``build/views/<variant>/``, and
+``make check-views`` checks them. ``make views`` never reruns the flow: the database, the GDS and
+the platform copy are compared by date only, so ``make final`` and the flow's GDS must come first.
+
+=====================  ========================  ===================================================
+view                   file                      made by
+=====================  ========================  ===================================================
+layout                 ``sova_dec.gds``          copy of the flow's ``6_final.gds``
+abstract               ``sova_dec.lef``          ``write_abstract_lef -bloat_occupied_layers``
+timing model, slow     ``sova_dec_slow.lib``     ``write_timing_model`` at SS, 0.63 V, 100 C
+timing model, fast     ``sova_dec_fast.lib``     ``write_timing_model`` at FF, 0.77 V, 0 C
+netlist                ``sova_dec.v``            ``write_verilog``, without taps, fill and decaps
+netlist with supplies  ``sova_dec_pg.v``         ``write_verilog -include_pwr_gnd``, every cell
+parasitics             ``sova_dec.spef``         ``extract_parasitics`` with the seven-layer
+                                                 ``rcx_patterns.rules``
+constraints            ``sova_dec.sdc``          ``write_sdc`` after ``constraints/func.sdc``
+=====================  ========================  ===================================================
+
+``scripts/views/physical.tcl`` writes the abstract, the netlists, the SPEF and the SDC in one
+session. The abstract has every signal pin where the pin script placed it, VDD and VSS on the M7
+straps, and each layer that the block uses obstructed over its whole area. The SDC is written
+from the database with the clock tree built, so its port delays name their reference registers
+and the file stands alone. Shift mode stays in ``constraints/shift.sdc``.
+
+Timing models
+-------------
+
+``scripts/views/corner.tcl`` runs once for each corner, in an openroad session of its own. With
+both corners loaded, the fast model takes the slow corner's clock-to-output, which hides hold
+misses at the top. Each session reads the corner's Liberty list from the flow's configuration
+(``SLOW_LIB_FILES`` or ``FAST_LIB_FILES``, LVT and SLVT with the fakeram views), so the models use
+exactly the Liberty that repair used. It then reads the SPEF and ``constraints/views.sdc``.
+
+The views SDC is the functional mode (``scan_en`` and ``scan_mode`` held at 0) with
+``timing_model`` set, so ``constraints/common.sdc`` leaves out ``set_driving_cell``.
+``write_timing_model`` would otherwise count the input driver into every arc, the clock pins'
+included. The clocks are propagated, so the clock-to-output and the setup and hold of each port
+include the tree, and the clock pins carry its insertion as clock-tree-path arcs.
+
+- ``sym_*`` and ``ahb_*`` inputs have setup and hold to ``clk`` and ``hclk``, and ``dec_*`` and
+  ``ahb_hrdata`` have clock-to-output tables over the load.
+- ``rst_n`` has a setup arc only, from its ``set_max_delay``.
+- ``scan_en`` and ``scan_mode`` have no arcs, since they are held constant, and ``scan_out`` has
+  none because it is gated low in this mode. ``ahb_hreadyout`` and ``ahb_hresp`` are tied, and
+  ``ahb_htrans[0]``, ``ahb_hwdata[7]`` and ``ahb_hwdata[31:15]`` drive nothing.
+- The models carry no port delays, loads or OCV derates, because ``write_timing_model`` sets them
+  aside (a late derate of 1.5 left the slow model unchanged). The top applies its own derate to
+  the ``sova_dec`` cell.
+- ``write_timing_model`` gives VDD and VSS as plain inputs. The script turns them into
+  ``pg_pin`` groups with a ``voltage_map``.
+
+Check
+-----
+
+``make check-views`` runs ``scripts/views/check_views.py`` on ``VIEWS_DIR``
+(``build/views/<variant>``) and fails on any of these:
+
+- a view that is missing or empty, or cut short (a GDS without ENDLIB, a SPEF without its last
+  ``*END``, a LEF, netlist or Liberty file without the end of its macro, module or library);
+- a Liberty file that OpenSTA cannot read;
+- a ``sym_*``, ``dec_*`` or ``ahb_*`` port without setup and hold (inputs) or clock-to-output
+  (outputs) on its clock in either model, leaving out only the inputs that drive nothing and
+  the outputs driven by a tie cell in the netlist;
+- a ``dec_*`` clock-to-output in the fast model that is not at least 0.5 ps below the slow one,
+  at every load;
+- LEF signal pins or Liberty pins that differ from the netlist's ports in name or direction, or
+  LEF supply pins that differ from the supply ports of the netlist with supplies.
+
+To see it fail, damage a copy of the views and point the check at the copy:
+
+.. code-block:: sh
+
+   cp -r build/views/main build/views/damaged
+   truncate -s 20000 build/views/damaged/sova_dec_fast.lib
+   make check-views VIEWS_DIR=build/views/damaged
+
+Development views
+-----------------
+
+A placed database has no wires to extract. ``VIEWS_ODB`` names another database, and
+``VIEWS_PARASITICS=placement`` takes the placement estimate (``estimate_parasitics -placement``)
+with ideal clocks, for example:
+
+.. code-block:: sh
+
+   make views FLOW_VARIANT=rf9cd392 VIEWS_PARASITICS=placement \
+        VIEWS_ODB=build/flow/results/asap7/sova_dec/rf9cd392/3_place.odb
+
+Such views test the scripts only and are never handed off. A placed run has no GDS, so
+``check-views`` fails on the missing layout there.

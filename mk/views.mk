@@ -46,7 +46,7 @@ $(VIEWS_PHYSICAL) &: $(VIEWS_ODB_PATH) $(VIEWS_DIR)/libraries.txt scripts/views/
                      constraints/func.sdc constraints/common.sdc
 	VIEWS_LIBS="$(call views_list,SLOW_LIB_FILES)" VIEWS_RCX_RULES="$(call views_list,RCX_RULES)" \
 	  $(VIEWS_RUN) scripts/views/physical.tcl > $(VIEWS_DIR)/physical.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/physical.log; exit 1; }
+	  || { rm -f $(VIEWS_PHYSICAL); tail -20 $(VIEWS_DIR)/physical.log; exit 1; }
 	grep "physical views" $(VIEWS_DIR)/physical.log
 
 # TIMING MODELS
