@@ -45,21 +45,20 @@ def read_netlist(path):
                     ports[f"{name}[{index}]"] = direction
             else:
                 ports[name] = direction
-    loads = {}
-    drivers = {}
+    attached = {}
     for cell, connections in re.findall(r"^\s*(\w+)\s+\S+\s*\((.*?)\);", body, re.S | re.M):
         if cell in ("input", "output", "inout", "wire", "assign"):
             continue
         for net in re.findall(r"\.\w+\s*\(\s*([^()\s]+)\s*\)", connections):
-            loads.setdefault(net, set()).add(cell)
+            attached.setdefault(net, set()).add(cell)
     for left, right in re.findall(r"\bassign\s+(\S+)\s*=\s*([^;]+);", body):
-        loads.setdefault(right.strip(), set()).add("assign")
-        drivers.setdefault(left, set()).add("assign")
-    return ports, loads
+        attached.setdefault(right.strip(), set()).add("assign")
+        attached.setdefault(left, set()).add("assign")
+    return ports, attached
 
 
-def constant_or_unused(port, direction, loads):
-    cells = loads.get(port, set())
+def constant_or_unused(port, direction, attached):
+    cells = attached.get(port, set())
     if direction == "input":
         return not cells
     return bool(cells) and all(re.match(r"TIE(HI|LO)", cell) for cell in cells)
@@ -193,7 +192,7 @@ def main():
 
     # PINS AGAINST THE NETLIST
     if netlist:
-        ports, loads = netlist
+        ports, attached = netlist
         if lef:
             signals = {name: direction for name, (direction, use) in lef.items() if use == "SIGNAL"}
             missing = sorted(set(ports) - set(signals))
@@ -228,7 +227,7 @@ def main():
                 if not prefix:
                     continue
                 direction = ports[port]
-                if constant_or_unused(port, direction, loads):
+                if constant_or_unused(port, direction, attached):
                     idle.append(port)
                     continue
                 clock = INTERFACES[prefix]
@@ -238,8 +237,7 @@ def main():
                 checked += 1
                 if not wanted <= arcs:
                     judge(f"arcs/{corner}/{port}", False, f"has {sorted(arcs)}, needs {sorted(wanted)}")
-            judge(f"arcs/{corner}", True, f"{checked} ports checked") if checked else \
-                judge(f"arcs/{corner}", False, "no port checked")
+            judge(f"arcs/{corner}", checked > 0, f"{checked} ports checked")
             if idle:
                 print(f"note arcs/{corner}: no arc expected on {len(idle)} unloaded inputs and tied outputs: "
                       + " ".join(idle))
