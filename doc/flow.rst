@@ -398,3 +398,88 @@ with ideal clocks, for example:
 
 Such views test the scripts only and are never handed off. A placed run has no GDS, so
 ``check-views`` fails on the missing layout there.
+
+Layout checks
+=============
+
+Three scripts hold the layout to targets of the specification that we check outside sign-off, or
+want to see before it. Each exits non-zero on a miss, and also when its input is missing or cannot
+be read. They read a stage's database or GDS as it stands and never start a flow stage, so
+``make final`` comes first. ``make layout-checks`` runs them all with their self-tests.
+
+======================  =============================================================  ===============
+target                  holds the design to                                            limit
+======================  =============================================================  ===============
+``check-upper-metal``   shapes on M8, M9, V7, V8, V9 and the pad layer in the final    none
+                        GDS
+``check-vt``            SLVT share of the standard-cell instances in the final         at most 28 %
+                        database
+``clock-report``        a built tree on every clock, at every corner                   
+                        port registers' clock arrival from the mean of the clock's     5 % of the
+                        registers, at every corner                                     period
+                        clock slew at register clock pins, typical corner              60 ps
+======================  =============================================================  ===============
+
+The inputs are ``UPPER_METAL_GDS``, ``VT_ODB`` and ``CLOCK_ODB``, by default the variant's
+``6_final.gds`` and ``6_final.odb``.
+
+Upper metal
+-----------
+
+``scripts/checks/upper_metal.py`` reads the GDS with the KLayout Python module. The layer numbers
+come from the platform's KLayout technology and DRC deck: M8 80, M9 90, V7 75, V8 85, V9 95 and
+the pad layer 96. Every shape and text on those layers counts, in any datatype and in every cell
+of the file, whether placed or not.
+
+Threshold mix
+-------------
+
+``scripts/checks/vt_mix.tcl`` sorts the instances into macros, taps, fill, decap and standard
+cells, and the standard cells by the flavour that ends their name (``_L``, ``_SL``, ``_R``). The
+SLVT share is taken of the standard cells alone, so taps, fill, decap and macros count on neither
+side. A standard cell without a flavour fails the check.
+
+It also reports utilization, the standard cells without taps, fill and decap plus the macros over
+the core area, and the same with taps and decap added. Utilization has no limit here, since
+``check-floorplan`` holds it at the floorplan.
+
+Clock report
+------------
+
+``scripts/checks/clock_report.tcl`` loads one corner a session, slow (SS), fast (FF) and typical
+(TT), with the Liberty of the flavours in the database and the fakeram's single view. It reads the
+SPEF beside the database when there is one (``6_final.spef``) and otherwise estimates parasitics
+from placement with the platform's layer RC. It then sets ``::clock_tree_built`` and reads
+``constraints/func.sdc``, so the clocks are propagated. Each corner writes
+``build/checks/<variant>/clock_<corner>.rpt``.
+
+For each clock the report gives the register clock pins, the buffers, inverters and clock gates
+of the tree, the insertion delay (minimum, mean and maximum), the skew over all registers and over
+the port registers, the port register furthest from the mean, and the largest clock slew at a
+register. SRAM clock pins are listed apart and are in none of the figures.
+
+- A register's arrival is that of its active edge at the clock pin, midway between early and
+  late, from the clock's edge at the port. Port budgets count from the mean of these.
+- Port registers take data from a ``sym_*`` or ``ahb_*`` input or drive a ``dec_*`` or ``ahb_*``
+  output.
+- A tree is built when the clock is propagated, at least one buffer or inverter stands between
+  the port and the registers, and the port drives at most one register itself.
+- Every port register must lie within 5 % of the clock's period of the mean arrival of all its
+  clock's registers, which is 62.5 ps on ``clk`` and 125 ps on ``hclk``.
+
+Self-tests
+----------
+
+Each check is seen to fail on an input made for it.
+
+==========================  ====================================================================
+target                      must fail on
+==========================  ====================================================================
+``check-upper-metal-test``  a copy of the final GDS with one 1 x 1 um box on M9, put in a cell
+                            below the top where there is one, and a missing file. The input
+                            itself must pass first. Before there is a final GDS the platform's
+                            LVT cell library serves.
+``check-vt-test``           the placed database with LVT cells swapped to their SLVT twins until
+                            29 % are SLVT. At 27 % it must pass.
+``clock-report-test``       the placed database (``3_place.odb``), which has no tree
+==========================  ====================================================================
