@@ -410,14 +410,14 @@ be read. They read a stage's database or GDS as it stands and never start a flow
 ======================  =============================================================  ===============
 target                  holds the design to                                            limit
 ======================  =============================================================  ===============
-``check-upper-metal``   shapes on M8, M9, V7, V8, V9 and the pad layer in the final    none
+``check-upper-metal``   shapes on M8, M9, V7, V8, V9 and the pad layer in the final    0 shapes
                         GDS
 ``check-vt``            SLVT share of the standard-cell instances in the final         at most 28 %
                         database
-``clock-report``        a built tree on every clock, at every corner                   
-                        port registers' clock arrival from the mean of the clock's     5 % of the
+``clock-report``        a built clock tree, at every corner                            every clock
+``clock-report``        port registers' clock arrival from the mean of the clock's     5 % of the
                         registers, at every corner                                     period
-                        clock slew at register clock pins, typical corner              60 ps
+``clock-report``        clock slew at register clock pins, typical corner              60 ps
 ======================  =============================================================  ===============
 
 The inputs are ``UPPER_METAL_GDS``, ``VT_ODB`` and ``CLOCK_ODB``, by default the variant's
