@@ -1,9 +1,13 @@
-set corner $::env(CLOCK_CORNER)
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : ""}]
 set platform [expr {[info exists ::env(CLOCK_PLATFORM)] ? $::env(CLOCK_PLATFORM) : "build/platform/asap7_7m"}]
 set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-set database $::env(CLOCK_ODB)
-foreach file [concat $database $sdc $spef] {
+set database [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : ""}]
+if {$database eq "" || ![file isfile $database]} {
+  puts "ERROR: no database at '$database' (CLOCK_ODB)"
+  exit 2
+}
+foreach file [concat $sdc $spef] {
   if {![file isfile $file]} {
     puts "ERROR: $file not found"
     exit 2
@@ -183,8 +187,9 @@ foreach clock [all_clocks] {
   set slew [lindex $slowest_edge 2]
   lappend lines [format "  %-30s %.1f ps at %s" "clock slew at sinks (max)" $slew [get_full_name [lindex $slowest_edge 0]]]
   if {[llength $srams]} {
-    lassign [stats [lmap entry $srams { lindex $entry 1 }]] sram_low - sram_high
-    lappend lines [format "  %-30s %d, arrivals %.1f to %.1f ps" "SRAM clock pins" [llength $srams] $sram_low $sram_high]
+    lassign [stats [lmap entry $srams { lindex $entry 1 }]] sram_low sram_mean sram_high
+    lappend lines [format "  %-30s %d, arrivals min %.1f  mean %.1f  max %.1f ps" "SRAM clock pins" \
+      [llength $srams] $sram_low $sram_mean $sram_high]
   }
 
   # A tree is built when the clock is propagated, buffers stand between the port and
