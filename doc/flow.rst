@@ -309,8 +309,9 @@ Hand-off views
 
 The block goes to chip integration as a hard macro. ``make views`` writes its views from the
 final database (``6_final.odb``) and the flow's GDS into ``build/views/<variant>/``, and
-``make check-views`` checks them. ``make views`` never reruns the flow: the database, the GDS and
-the platform copy are compared by date only, so ``make final`` and the flow's GDS must come first.
+``make check-views`` checks them. ``make views`` never reruns the flow. It compares the database,
+the GDS and the platform copy by date only, so ``make final``, which also writes the GDS, must
+come first.
 
 =====================  ========================  ===================================================
 view                   file                      made by
@@ -366,15 +367,15 @@ Check
 (``build/views/<variant>``) and fails on any of these:
 
 - a view that is missing or empty, or cut short (a GDS without ENDLIB, a SPEF without its last
-  ``*END``, a LEF, netlist or Liberty file without the end of its macro, module or library);
-- a Liberty file that OpenSTA cannot read;
+  ``*END``, a LEF, netlist or Liberty file without the end of its macro, module or library)
+- a Liberty file that OpenSTA cannot read
 - a ``sym_*``, ``dec_*`` or ``ahb_*`` port without setup and hold (inputs) or clock-to-output
   (outputs) on its clock in either model, leaving out only the inputs that drive nothing and
-  the outputs driven by a tie cell in the netlist;
-- a ``dec_*`` clock-to-output in the fast model that is not at least 0.5 ps below the slow one,
-  at every load;
-- LEF signal pins or Liberty pins that differ from the netlist's ports in name or direction, or
-  LEF supply pins that differ from the supply ports of the netlist with supplies.
+  the outputs driven by a tie cell in the netlist
+- a ``dec_*`` clock-to-output in the fast model that is not at least 0.5 ps below the slow one
+  at every load
+- LEF signal pins or Liberty pins that differ from the netlist's ports in name or direction, and
+  LEF supply pins that differ from the supply ports of the netlist with supplies
 
 To see it fail, damage a copy of the views and point the check at the copy:
 
