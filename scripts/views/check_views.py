@@ -212,9 +212,10 @@ def main():
             pins = {name: direction for name, (direction, arcs, tables) in model["pins"].items()}
             missing = sorted(set(ports) - set(pins))
             extra = sorted(set(pins) - set(ports))
-            judge(f"pins/{corner} liberty", not (missing or extra),
-                  f"{len(pins)} pins, supplies {sorted(model['supplies'])}" if not (missing or extra)
-                  else f"missing {missing[:5]}, extra {extra[:5]}")
+            turned = sorted(name for name in set(ports) & set(pins) if ports[name] != pins[name])
+            judge(f"pins/{corner} liberty", not (missing or extra or turned),
+                  f"{len(pins)} pins, supplies {sorted(model['supplies'])}" if not (missing or extra or turned)
+                  else f"missing {missing[:5]}, extra {extra[:5]}, direction {turned[:5]}")
 
         # ARCS
         for corner, model in models.items():
