@@ -9,7 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("out")
 parser.add_argument("inputs", nargs="*")
 parser.add_argument("--text", action="append", default=[])
-args = parser.parse_args()
+args = parser.parse_intermixed_args()
 
 digest = hashlib.sha1()
 for text in args.text:
