@@ -51,7 +51,8 @@
       "+test=cdc_reset",
       "+test=cdc_reset +hclk_ns=7.37",
       "+test=frames",
-      "+test=extreme"
+      "+test=extreme",
+      "+test=ambiguous"
     ],
     "timescale": "1ns/1ps"
   },
