@@ -215,8 +215,18 @@ module sova_dly #(
               | ((state == IDLE) & (stored >= 10'(STEPS))) | ((state == READY) & (avail >= AVAIL_STEP));
 
   // CHECKS
+  // From a random start rst is itself unknown until the synchronizer has flushed, so the checks
+  // begin after the first edge with rst high. The flag serves the checks alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (avail < AVAIL_LIMIT) else $error("sova_dly: array B is %0d pairs behind", avail);
       assert (stored < 10'(512 - STEPS)) else $error("sova_dly: %0d pairs stored, the line is overwritten", stored);
       assert (!(b_start && stored < 10'(STEPS))) else $error("sova_dly: next pairs not stored at b_start");

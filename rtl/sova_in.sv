@@ -86,8 +86,6 @@ module sova_in #(
 
   always_ff @(posedge clk) begin
     if (pair_acc) begin
-      assert (count < 4'(BUFFER))
-        else $error("sova_in: a pair taken at the rate found the input buffer full");
       buffer[write_index] <= data_q;
     end
   end
@@ -205,8 +203,22 @@ module sova_in #(
   end
 
   // CHECKS
+  // From a random start rst is itself unknown until the synchronizer has flushed, so the checks
+  // begin after the first edge with rst high. The flag serves the checks alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      assert (!(pair_acc && count >= 4'(BUFFER)))
+        else $error("sova_in: a pair taken at the rate found the input buffer full");
+    end
+    if (reset_seen && !rst) begin
       assert (count <= 4'(BUFFER)) else $error("sova_in: %0d pairs waiting", count);
       assert (!cfg_new || cfg_period != 3'd0) else $error("sova_in: configuration with period 0");
     end

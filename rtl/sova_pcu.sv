@@ -625,8 +625,18 @@ module sova_pcu #(
     end
   end
 
+  // From a random start rst is itself unknown until the synchronizer has flushed, so the checks
+  // begin after the first edge with rst high.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge gclk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (reset_seen && !rst) begin
       assert (!(b_start && ml_count < 8'd11))
         else $error("sova_pcu: ML bits of an iteration not delivered before its start");
       assert (!(ml_valid && ml_write == 8'(ML_DEPTH))) else $error("sova_pcu: ML FIFO overflow");
