@@ -22,14 +22,17 @@ CHAINS = 8
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 RUN = 64               # length of the constant and toggling runs
 EXTRA_CYCLES = 256     # shifted beyond twice the longest chain
+GATED_CYCLES = 64      # shifted at the end with scan_mode low
 MAX_CYCLES = 1 << 16   # the testbench's vector memory
 BUILD_TIMEOUT = 3600   # s
 RUN_TIMEOUT = 600      # s
 
-# The self-test swaps the scan inputs of two flops in chains 1 and 2 and ties
-# the scan input of one flop in chain 5, so exactly these chains must fail.
+# The self-test swaps the scan inputs of two flops in chains 1 and 2, ties the
+# scan input of one flop in chain 5 and the scan_mode pin of the scan_out gate
+# of chain 6, so exactly these chains must fail.
 SWAPPED = (1, 2)
 TIED = 5
+UNGATED = 6
 
 # Liberty has no function for the clock-gating cells, so their model is written
 # here: a latch open while CLK is low, as in the kit's own Verilog.
@@ -155,10 +158,11 @@ def patterns(cycles):
     return inputs
 
 
-def write_vectors(inputs, path):
-    control = 0b111 << 8  # rst_n, scan_mode and scan_en high throughout
+def write_vectors(inputs, shifted, path):
     with open(path, "w") as handle:
         for cycle in range(len(inputs[0])):
+            scan_mode = int(cycle < shifted)
+            control = 1 << 10 | scan_mode << 9 | 1 << 8  # rst_n, scan_mode, scan_en
             scan_in = sum(int(inputs[chain][cycle]) << chain for chain in range(CHAINS))
             handle.write(f"{control | scan_in:03x}\n")
 
@@ -167,7 +171,10 @@ def write_vectors(inputs, path):
 def build(netlist, models, folder, jobs):
     objects = folder / "obj"
     shutil.rmtree(objects, ignore_errors=True)
+    # The shift itself runs in seconds, so the C++ is compiled without
+    # optimisation, which halves the build.
     command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--build-jobs", str(jobs),
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
                "--top-module", "scan_shift_tb", "-Mdir", str(objects),
                str(TESTBENCH), str(netlist)] + [str(model) for model in models]
@@ -214,10 +221,12 @@ def explain(output, inputs):
     return "scan_out follows no scan_in at any lag"
 
 
-def judge(layout, inputs, outputs):
+# A chain passes when its scan_out repeats its scan_in exactly its length later,
+# inverted for an odd number of QN links and inverters, and then reads 0 for
+# as long as scan_mode is low.
+def judge(layout, inputs, outputs, shifted):
     lines = []
     failed = []
-    cycles = len(inputs[0])
     for record in layout["chains"]:
         chain = record["chain"]
         length = record["length"]
@@ -227,17 +236,24 @@ def judge(layout, inputs, outputs):
             failed.append(chain)
             lines.append(f"{label}  FAIL  broken in the database: {'; '.join(record['problems'])}")
             continue
-        expected = inputs[chain][:cycles - length + 1]
+        expected = inputs[chain][:len(inputs[chain]) - length + 1]
         if parity:
             expected = invert(expected)
-        seen = outputs[chain][length - 1:]
+        seen = outputs[chain][length - 1:shifted]
         wrong = [index for index, (want, got) in enumerate(zip(expected, seen)) if want != got]
+        hidden = expected[shifted - length + 1:].count("1")
+        leaked = outputs[chain][shifted:].count("1")
         if wrong:
             failed.append(chain)
-            lines.append(f"{label}  FAIL  {len(wrong)} of {len(expected)} bits differ, first in cycle "
-                         f"{wrong[0] + length - 1}; {explain(outputs[chain], inputs)}")
+            lines.append(f"{label}  FAIL  {len(wrong)} of {len(seen)} bits differ, first in cycle "
+                         f"{wrong[0] + length - 1}; "
+                         f"{explain(outputs[chain][:shifted], [data[:shifted] for data in inputs])}")
+        elif leaked:
+            failed.append(chain)
+            lines.append(f"{label}  FAIL  scan_out reads 1 in {leaked} of {GATED_CYCLES} cycles with scan_mode low")
         else:
-            lines.append(f"{label}  PASS  {len(expected)} bits after {length} cycles")
+            lines.append(f"{label}  PASS  {len(seen)} bits after {length} cycles; 0 with scan_mode low "
+                         f"(last flop 1 in {hidden} of {GATED_CYCLES} cycles)")
     if layout["unchained"]:
         failed.append("unchained")
         lines.append(f"{len(layout['unchained'])} of {layout['scan_flops']} scan flops are on no chain, "
@@ -247,16 +263,17 @@ def judge(layout, inputs, outputs):
 
 def shift(netlist, layout, folder, jobs, seed):
     longest = max(record["length"] for record in layout["chains"])
-    cycles = 2 * longest + EXTRA_CYCLES
+    shifted = 2 * longest + EXTRA_CYCLES
+    cycles = shifted + GATED_CYCLES
     if cycles > MAX_CYCLES:
         raise CheckError(f"a chain of {longest} flops needs more than {MAX_CYCLES} cycles")
     models = cell_models(netlist, folder)
     inputs = patterns(cycles)
     vectors = folder / "vectors.hex"
-    write_vectors(inputs, vectors)
+    write_vectors(inputs, shifted, vectors)
     executable = build(netlist, models, folder, jobs)
     outputs = simulate(executable, vectors, folder, cycles, seed)
-    return judge(layout, inputs, outputs)
+    return judge(layout, inputs, outputs, shifted)
 
 
 # SELF-TEST NETLIST
@@ -264,31 +281,35 @@ def break_netlist(netlist, layout, path):
     text = netlist.read_text()
     flops = {record["chain"]: record["flops"] for record in layout["chains"]}
 
-    def scan_input(name):
+    def connection(name, pin_name):
         pattern = r"^ \S+ " + re.escape(verilog_name(name)) + r" ?\(.*?\);"
         match = re.search(pattern, text, re.MULTILINE | re.DOTALL)
         if not match:
             raise CheckError(f"instance {name} is not in {netlist}")
-        pin = re.search(r"\.SI\(([^()]*)\)", match.group(0))
+        pin = re.search(r"\." + pin_name + r"\(([^()]*)\)", match.group(0))
         if not pin:
-            raise CheckError(f"instance {name} has no SI connection")
+            raise CheckError(f"instance {name} has no {pin_name} connection")
         return match.start() + pin.start(1), match.start() + pin.end(1), pin.group(1)
 
     first = flops[SWAPPED[0]][len(flops[SWAPPED[0]]) // 2]
     second = flops[SWAPPED[1]][len(flops[SWAPPED[1]]) // 3]
     tied = flops[TIED][len(flops[TIED]) // 2]
+    gate, mode_pin = layout["chains"][UNGATED]["gate"].rsplit("/", 1)
     edits = []
-    first_pin = scan_input(first)
-    second_pin = scan_input(second)
+    first_pin = connection(first, "SI")
+    second_pin = connection(second, "SI")
     edits.append((first_pin[0], first_pin[1], second_pin[2]))
     edits.append((second_pin[0], second_pin[1], first_pin[2]))
-    tied_pin = scan_input(tied)
+    tied_pin = connection(tied, "SI")
     edits.append((tied_pin[0], tied_pin[1], "1'b0"))
+    gate_pin = connection(gate, mode_pin)
+    edits.append((gate_pin[0], gate_pin[1], "1'b1"))
     for start, end, net in sorted(edits, reverse=True):
         text = text[:start] + net + text[end:]
     path.write_text(text)
     return [f"SI of {first} (chain {SWAPPED[0]}) swapped with SI of {second} (chain {SWAPPED[1]})",
-            f"SI of {tied} (chain {TIED}) tied to 0"]
+            f"SI of {tied} (chain {TIED}) tied to 0",
+            f"{mode_pin} of {gate} (scan_out[{UNGATED}]) tied to 1"]
 
 
 def layout_problems(layout):
@@ -305,7 +326,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--self-test", action="store_true",
-                        help="break three chains in a copy of the netlist; the check must fail on exactly those")
+                        help="break four chains in a copy of the netlist; the check must fail on exactly those")
     args = parser.parse_args()
     started = time.time()
     folder = args.out.resolve()
@@ -337,7 +358,7 @@ def main():
     print(f"{verdict} ({time.time() - started:.0f} s)")
 
     if args.self_test:
-        expected = sorted((*SWAPPED, TIED))
+        expected = sorted((*SWAPPED, TIED, UNGATED))
         if failed == expected:
             print(f"SCAN SELF-TEST PASS: the broken netlist fails on chains {', '.join(map(str, expected))} only")
             return 0

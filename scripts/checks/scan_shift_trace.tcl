@@ -74,14 +74,16 @@ if {$mode_port ne "NULL" && [$mode_port getNet] ne "NULL"} {
   }
 }
 
-proc mode_gate {iterm} {
+# The gate's pin on scan_mode, or NULL when the pin is not the data input of a
+# scan_mode gate.
+proc mode_pin {iterm} {
   set inst [$iterm getInst]
-  if {![string match AND2* [[$inst getMaster] getName]]} { return 0 }
+  if {![string match AND2* [[$inst getMaster] getName]]} { return NULL }
   foreach other [$inst getITerms] {
     if {$other eq $iterm || ![$other isInputSignal] || [$other getNet] eq "NULL"} continue
-    if {[dict exists $::mode_nets [[$other getNet] getId]]} { return 1 }
+    if {[dict exists $::mode_nets [[$other getNet] getId]]} { return $other }
   }
-  return 0
+  return NULL
 }
 
 proc json_string {text} {
@@ -98,7 +100,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops {}
   set inverters 0
   set inverting_flops 0
-  set gated 0
+  set gate ""
   set end ""
   set problems {}
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -113,7 +115,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[string match scan_out* [$object getName]]} { lappend targets $entry }
       } elseif {[[$object getMTerm] getName] eq "SI" && [string match SDF* [[[$object getInst] getMaster] getName]]} {
         lappend targets $entry
-      } elseif {[mode_gate $object]} {
+      } elseif {[mode_pin $object] ne "NULL"} {
         lappend targets $entry
       }
     }
@@ -133,7 +135,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$kind eq "port"} {
       set end [$object getName]
       if {$end ne "scan_out\[$chain\]"} { lappend problems "chain ends on $end" }
-      if {!$gated} { lappend problems "$end is not gated by scan_mode" }
+      if {$gate eq ""} { lappend problems "$end is not gated by scan_mode" }
     } elseif {[[$object getMTerm] getName] eq "SI"} {
       set inst [$object getInst]
       if {[dict exists $chained $inst]} {
@@ -147,13 +149,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set net [$output getNet]
       if {$net eq "NULL"} { lappend problems "[$inst getName] drives nothing" }
     } else {
-      set gated 1
+      set gate "[[$object getInst] getName]/[[[mode_pin $object] getMTerm] getName]"
       set net [[output_of [$object getInst]] getNet]
     }
   }
 
-  lappend records [format {{"chain": %d, "length": %d, "inverting_flops": %d, "inverters": %d, "end": %s, "problems": [%s], "flops": [%s]}} \
-    $chain [llength $flops] $inverting_flops $inverters [json_string $end] \
+  lappend records [format {{"chain": %d, "length": %d, "inverting_flops": %d, "inverters": %d, "end": %s, "gate": %s, "problems": [%s], "flops": [%s]}} \
+    $chain [llength $flops] $inverting_flops $inverters [json_string $end] [json_string $gate] \
     [join [lmap problem $problems {json_string $problem}] ", "] \
     [join [lmap name $flops {json_string $name}] ", "]]
 }
