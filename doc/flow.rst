@@ -449,8 +449,9 @@ Clock report
 
 ``scripts/checks/clock_report.tcl`` loads one corner a session, slow (SS), fast (FF) and typical
 (TT), with the Liberty of the flavours in the database and the fakeram's single view. It reads the
-SPEF beside the database when there is one (``6_final.spef``) and otherwise estimates parasitics
-from placement with the platform's layer RC. It then sets ``::clock_tree_built`` and reads
+SPEF beside the database when there is one (``6_final.spef``). Otherwise it estimates parasitics
+from placement with the platform's layer RC and the clock wires on M5 (``CLOCK_WIRE_LAYER``), as
+the tree stage does. It then sets ``::clock_tree_built`` and reads
 ``constraints/func.sdc``, so the clocks are propagated. Each corner writes
 ``build/checks/<variant>/clock_<corner>.rpt``.
 

@@ -11,6 +11,8 @@ VT_TEST_ODB ?= $(RESULTS)/3_place.odb
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_ODB)).spef)
 CLOCK_TEST_ODB ?= $(RESULTS)/3_place.odb
+# Without a SPEF the clock wires are estimated on M5, as the tree stage estimates them.
+CLOCK_WIRE_LAYER ?= M5
 CLOCK_CORNERS := slow fast typical
 
 .PHONY: layout-checks check-upper-metal check-upper-metal-test check-vt check-vt-test clock-report clock-report-test
@@ -36,7 +38,8 @@ clock-report:
 	@failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  rm -f $(LAYOUT_CHECKS)/clock_$$corner.rpt; \
-	  CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_PLATFORM=$(PLATFORM_DIR) \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	    CLOCK_PLATFORM=$(PLATFORM_DIR) \
 	    CLOCK_REPORT=$(LAYOUT_CHECKS)/clock_$$corner.rpt \
 	    openroad -exit -no_splash scripts/checks/clock_report.tcl > $(LAYOUT_CHECKS)/clock_$$corner.log 2>&1 || failed=1; \
 	  cat $(LAYOUT_CHECKS)/clock_$$corner.rpt 2>/dev/null || tail -5 $(LAYOUT_CHECKS)/clock_$$corner.log; \

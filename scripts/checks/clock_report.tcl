@@ -52,8 +52,12 @@ if {$spef ne ""} {
   set parasitics "from $spef"
 } else {
   source $platform/setRC.tcl
-  estimate_parasitics -placement
   set parasitics "estimated from placement with the platform's layer RC"
+  if {[info exists ::env(CLOCK_WIRE_LAYER)] && $::env(CLOCK_WIRE_LAYER) ne ""} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    append parasitics ", clock wires as $::env(CLOCK_WIRE_LAYER)"
+  }
+  estimate_parasitics -placement
 }
 set ::clock_tree_built 1
 read_sdc $sdc
