@@ -485,3 +485,69 @@ target                      must fail on
                             29 % are SLVT. At 27 % it must pass.
 ``clock-report-test``       the placed database (``3_place.odb``), which has no tree
 ==========================  ====================================================================
+
+Scan shift check
+================
+
+``make check-scan`` shifts data through every chain of the layout netlist and fails on any chain
+that does not deliver it. It reads ``6_final.odb`` of the variant, or the database named by
+``SCAN_ODB``, and works in ``build/scan/<variant>/shift/``. A run takes about two minutes on 4
+threads (``SCAN_JOBS``), most of it in Verilator's build.
+
+- ``scripts/checks/scan_shift_trace.tcl`` writes the netlist with OpenROAD (``write_verilog``,
+  no supply pins) and follows each chain from its ``scan_in`` pin. Through buffers and inverters
+  only, every link must reach exactly one SI pin, or the AND2 with ``scan_mode`` and then the
+  chain's own ``scan_out``. The chain's length and its inversions come from this trace. A fork,
+  a dead end, a loop, another chain's port or a scan flop on no chain fails the check.
+- The standard cells are simulated from the kit's TT Liberty, turned into Verilog by Yosys
+  (``read_liberty``). Liberty gives the clock gates no function, so the script writes their model,
+  a latch that is open while CLK is low as in the kit's own Verilog. The fakeram macros use
+  ``rtl/models/``, and cells without signal pins (taps, fillers) become empty modules.
+- ``scripts/checks/scan_shift_tb.sv`` runs in Verilator (``--binary --timing``) with ``scan_en``,
+  ``scan_mode`` and ``rst_n`` high and both clocks at 10 ns in phase. Every flop, latch and SRAM
+  word starts from a random value. Inputs change while the clocks are low, so that flops of either
+  edge take them a whole number of cycles later.
+- Each chain gets its own pseudo-random sequence, with runs of 64 ones, 64 zeros and 64 toggles,
+  for twice the longest chain plus 256 cycles. Chain c passes when ``scan_out[c]`` equals
+  ``scan_in[c]`` of exactly L cycles earlier, L being its length, inverted when the chain has an
+  odd number of QN outputs and inverters. Then ``scan_mode`` goes low for 64 cycles, in which
+  every ``scan_out`` must read 0.
+- On a failure the script says which ``scan_in`` the output follows instead and at what delay,
+  or that it is stuck.
+
+The check prints one line per chain and ``SCAN PASS`` or ``SCAN FAIL``. It exits non-zero on a
+failing chain, a missing database or tool, a failed build and a simulation that does not finish.
+Every scan flop is an SDFH, which has QN only, so a chain of odd length returns its input
+inverted.
+
+========================  ==========================================  =========  ========
+database                  chain lengths, chains 0 to 6 and 7          result     run time
+========================  ==========================================  =========  ========
+``rf9cd392``, placed      1130, 1129, 1130, 1129, 1130, 1129, 1129    SCAN PASS  125 s
+                          and 217
+``s2``, placed            1131 each and 217                           SCAN PASS  123 s
+``s2``, clock tree        1131 each and 217                           SCAN PASS  128 s
+========================  ==========================================  =========  ========
+
+The order traced on ``rf9cd392`` is the one in that run's ``3_scan_chains.rpt``.
+
+``make check-scan-test`` runs the same check on a copy of the netlist with four faults, and passes
+only when exactly the chains that hold them fail:
+
+- the SI pins of a flop in chain 1 and a flop in chain 2 are swapped,
+- the SI pin of a flop in chain 5 is tied to 0,
+- the ``scan_mode`` pin of the ``scan_out`` gate of chain 6 is tied to 1.
+
+On the placed ``s2`` database it reports::
+
+   chain 1   1131 flops  inverting      FAIL  677 of 1388 bits differ, first in cycle 1132; scan_out follows scan_in[2] (inverted, after 943 cycles)
+   chain 2   1131 flops  inverting      FAIL  674 of 1388 bits differ, first in cycle 1132; scan_out follows scan_in[1] (inverted, after 1319 cycles)
+   chain 5   1131 flops  inverting      FAIL  693 of 1388 bits differ, first in cycle 1131; scan_out stuck at 0 in the second half
+   chain 6   1131 flops  inverting      FAIL  scan_out reads 1 in 43 of 64 cycles with scan_mode low
+   SCAN FAIL (118 s)
+   SCAN SELF-TEST PASS: the broken netlist fails on chains 1, 2, 5, 6 only
+
+A trial on the same netlist with the SE pin of array A's clock gate tied to 0 failed chains 0 to
+2, the chains that pass through that array. A gate whose own enable stays high throughout the
+shift would not show a lost SE pin, however. The simulation has no delays, so hold in shift is
+left to sign-off's timing of the ``shift`` mode.
