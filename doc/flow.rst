@@ -456,9 +456,10 @@ the tree stage does. It then sets ``::clock_tree_built`` and reads
 ``build/checks/<variant>/clock_<corner>.rpt``.
 
 For each clock the report gives the register clock pins, the buffers, inverters and clock gates
-of the tree, the insertion delay (minimum, mean and maximum), the skew over all registers and over
-the port registers, the port register furthest from the mean, and the largest clock slew at a
-register. SRAM clock pins are listed apart and are in none of the figures.
+of the tree, the insertion delay (minimum, mean and maximum), the skew over all registers and
+over the port registers, the port register furthest from the mean, and the largest clock slew at
+a register. The tree builder's dummy loads, whose outputs drive nothing, are counted apart from
+the buffers. SRAM clock pins are listed apart and are in none of the figures.
 
 - A register's arrival is that of its active edge at the clock pin, midway between early and
   late, from the clock's edge at the port. Port budgets count from the mean of these.

@@ -67,11 +67,11 @@ if {$spef ne ""} { read_spef $spef }
 
 # CLOCK NETWORK
 # From the clock port forward through buffers, inverters and clock gates, down to the
-# first cell that is none of these.
+# first cell that is none of these. The tree builder's dummy loads are inverters and
+# buffers whose output drives nothing, so they are counted apart.
 set block [ord::get_db_block]
 proc tree_cells {port} {
-  set buffers 0
-  set gates 0
+  set counts {buffers 0 loads 0 gates 0}
   set nets [list [[$::block findBTerm $port] getNet]]
   set seen {}
   while {[llength $nets]} {
@@ -84,18 +84,23 @@ proc tree_cells {port} {
       set master [[$inst getMaster] getName]
       set cell [get_lib_cells -quiet */$master]
       if {[string match ICG* $master]} {
-        incr gates
+        set kind gates
       } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-        incr buffers
+        set kind buffers
       } else {
         continue
       }
+      set loads 0
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lappend nets [$output getNet]
+        incr loads [expr {[llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] - 1}]
       }
+      if {$kind eq "buffers" && $loads == 0} { set kind loads }
+      dict incr counts $kind
     }
   }
-  return [list $buffers $gates]
+  return [dict values $counts]
 }
 
 proc direct_registers {port} {
@@ -153,13 +158,14 @@ foreach clock [all_clocks] {
       }
     }
   }
-  lassign [tree_cells $port] buffers gates
+  lassign [tree_cells $port] buffers loads gates
   set direct [direct_registers $port]
   set propagated [[sta::find_clock $name] is_propagated]
 
   lappend lines "CLOCK $name (port $port, period [format %.1f $period] ps, [expr {$propagated ? "propagated" : "ideal"}])"
   lappend lines [format "  %-30s %d" "register clock pins" [llength $registers]]
-  lappend lines [format "  %-30s %d buffers and inverters, %d clock gates" "clock network" $buffers $gates]
+  lappend lines [format "  %-30s %d buffers and inverters, %d dummy loads, %d clock gates" "clock network" \
+    $buffers $loads $gates]
   if {![llength $registers]} {
     judge "tree/$name" 0 "no register clock pin on $name"
     continue
