@@ -64,8 +64,9 @@ def run(command, log, timeout, env=None, cwd=None):
 
 def require_tools():
     missing = [tool for tool in ("openroad", "yosys", "verilator") if shutil.which(tool) is None]
+    missing += [str(path) for path in [TESTBENCH, TRACE, LIBERTY] + MACRO_MODELS if not path.exists()]
     if missing:
-        raise CheckError("missing tool: " + ", ".join(missing))
+        raise CheckError("missing: " + ", ".join(missing))
 
 
 # NETLIST AND CHAINS

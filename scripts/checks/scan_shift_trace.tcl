@@ -126,7 +126,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend names [expr {$kind eq "port" ? [$object getName] : "[[$object getInst] getName]/[[$object getMTerm] getName]"}]
       }
       set where [expr {[llength $flops] ? "after [lindex $flops end]" : "at scan_in\[$chain\]"}]
-      lappend problems "net [$net getName] $where reaches [llength $targets] scan inputs or ports [lrange $names 0 3]"
+      if {[llength $targets]} {
+        lappend problems "net [$net getName] $where forks to [llength $targets] scan inputs or ports ([join [lrange $names 0 3] {, }])"
+      } else {
+        lappend problems "net [$net getName] $where reaches no scan input and no scan_out"
+      }
       break
     }
 
