@@ -451,9 +451,8 @@ Clock report
 (TT), with the Liberty of the flavours in the database and the fakeram's single view. It reads the
 SPEF beside the database when there is one (``6_final.spef``). Otherwise it estimates parasitics
 from placement with the platform's layer RC and the clock wires on M5 (``CLOCK_WIRE_LAYER``), as
-the tree stage does. It then sets ``::clock_tree_built`` and reads
-``constraints/func.sdc``, so the clocks are propagated. Each corner writes
-``build/checks/<variant>/clock_<corner>.rpt``.
+the tree stage does. It then sets ``::clock_tree_built`` and reads ``constraints/func.sdc``, so
+the clocks are propagated. Each corner writes ``build/checks/<variant>/clock_<corner>.rpt``.
 
 For each clock the report gives the register clock pins, the buffers, inverters and clock gates
 of the tree, the insertion delay (minimum, mean and maximum), the skew over all registers and
