@@ -57,7 +57,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ $< flow/place.mk flow/scan_stitch.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@$(STAMP) $@ $< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
+	@$(STAMP) $@ $< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $< flow/route.mk $(wildcard flow/route_*.tcl)
@@ -109,6 +109,17 @@ check-grid: $(RESULTS)/2_floorplan.odb
 
 clean-flow:
 	rm -rf build/flow/*/asap7/sova_dec/$(FLOW_VARIANT)
+
+# SIGN-OFF
+# The project's own layout checks run first, then the sign-off command on the same
+# variant. SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_ARGS ?=
+.PHONY: signoff own-checks
+own-checks: final
+	$(MAKE) --no-print-directory check-upper-metal check-vt clock-report check-scan views check-views
+
+signoff: own-checks
+	signoff run signoff/sova_dec.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 # HAND-OFF VIEWS AND LAYOUT CHECKS
 include $(wildcard mk/*.mk)

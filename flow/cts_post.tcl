@@ -1,3 +1,5 @@
+source $::env(SOVA_ROOT)/flow/scan_reorder.tcl
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival at the registers, which exists only
 # once the tree is built, so the SDC is read again before timing repair.
