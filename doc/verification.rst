@@ -22,7 +22,7 @@ exactly the cycle that follows edge E + R, where E is the edge that accepted pai
 comes early, late or without its pair fails the run, and so does a missing bit. Every presented bit
 must equal the model's bit and reliability, and its frame flag must equal the one sent with pair k.
 While ``dec_valid`` is low, ``dec_bit``, ``dec_rel`` and ``dec_frame`` must be 0, and ``scan_out``
-must be 0 in every cycle because ``scan_mode`` is low.
+must be 0 in every cycle in which ``scan_mode`` is low.
 
 For every bit the bench finds the pair that was accepted R cycles before it. The distance in steps
 is printed as ``FIGURE latency_steps``, and it must be the same for every bit of every run. Where
@@ -107,14 +107,20 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
      - A noise-free code word from the bench at 6 pairs in 12 cycles, once in mid-stream and once
        from the first pair after a core reset (see Overrun below).
      - R1
+   * - ``ambiguous``
+     - Two code words from the bench that differ only in erased bits, 1,500 pairs at the full rate
+       and, after a core reset, 1,200 pairs at mixed pace (see Two code words below).
+     - choice of the best state
    * - ``reset_core``
      - ``rst_n`` during a 2,500-cycle gap, with junk pairs at edges 1 to 3 and the stream from edge
        5 in the early case. ``rst_n`` in mid-traffic with junk at edges 0 to 3 and the stream from
        edge 4 in the late case. A write and read-back of PUNCT in the first ``hclk`` cycle after
        each rise. Then a reset with no pair, whose snapshot must be all zero with SYNCED and
-       CFG_APPLIED clear. Last, the 7/8 pattern is sent, the core is reset and a rate 1/2 stream
+       CFG_APPLIED clear. Then the 7/8 pattern is sent, the core is reset and a rate 1/2 stream
        follows with no new transfer, which must run under the defaults with CFG_APPLIED clear.
-     - R2, R12, core reset, opening
+       Last, ``scan_mode`` is raised and the core is reset with it high, once before a stream and
+       once after 600 pairs in mid-traffic, with the stream from edge 1 after each rise.
+     - R2, R12, core reset, opening, reset bypass
    * - ``reset_ahb``
      - Case ``corrupt`` at random legal timing. ``ahb_hresetn`` twice in mid-traffic. Reads in the
        first cycle after the first reset return the defaults and zero counters, and a write in the
@@ -174,6 +180,28 @@ contract rate. The second stream follows a core reset and has no frame flag. It 
 pairs at 6 in 12 cycles, so pairs are dropped before any bit leaves and only the overruns open the
 monitor's clock gate, and then 600 pairs follow at the contract rate.
 
+Two code words
+--------------
+
+The trace-back starts from the best state of the newest iteration. On ordinary streams a path from
+any other state meets the winning path within a few constraint lengths, far inside the 95 steps
+that are traced before the first decoded bit, so no case vector shows a wrong choice of the best
+state. The ambiguous run sends streams in which two paths never meet.
+
+The bench draws random input bits u and sends their code word without noise under the rate 1/2
+configuration, at soft values 1 and 14. From pair 60 on, a second input differs from u by the
+pattern 0101111110111, repeated. Every code bit in which the two code words differ is erased and
+carries a random soft value, which erases about 15 % of the code bits. The first such bit is sent
+for u, so u leads by 13. Both paths keep the least metric in their own states, and a trace-back
+from a state other than the best one returns the second word's bits for about a quarter of the
+states. The soft values 1 and 14 make every metric grow by about 1.7 a step, so the best metric
+passes the 512 and 1024 points of the modulo compare about every 300 steps.
+
+The model decodes such a stream to u with reliability 63 and no channel error. We checked this on
+300 random streams of 1,200 to 2,000 pairs. The bench therefore expects the input bit of pair k,
+reliability 63, ERRORS at 0 and a MISMATCHES count from its own pattern check, since every pair
+with an erased bit mismatches the rate 1/2 pattern.
+
 Resets in the middle of a transfer
 ----------------------------------
 
@@ -232,6 +260,97 @@ Where the interface specification leaves a choice, the bench takes the reading b
   specified, so the 7/8 pattern is accepted there as well.
 - ``ahb_haddr[11:6]`` is decoded in full, so every address from 0x024 to 0xFFC reads 0.
 - RATE may read back a written PERIOD of 0 as 0 or as 1.
+- With ``scan_mode`` high and ``scan_en`` low the core runs as in ``func``, except that ``rst_n``
+  acts as the internal reset. ``dec_valid`` must then be low from the cycle after edge F + 1, and
+  the pair at the first edge after ``rst_n`` rises is pair 0. ``scan_out`` is not judged while
+  ``scan_mode`` is high, because in the netlist it shows the chains.
+
+RTL assertions
+==============
+
+Every unit carries its own checks, in the section marked CHECKS. They run in every bench run and
+stop it when they fire, and signoff leaves them out of the mutants and the netlists. From a random
+start the reset synchronizer's flops are unknown too, so the internal reset can stay low for the
+first edges while the rest of the state is random. The checks of ``sova_in``, ``sova_dly`` and
+``sova_pcu`` therefore judge only after the first ``clk`` edge at which the internal reset was
+high, through a flag that starts at 0 and serves the checks alone. After that edge they judge as
+before. Without the flag, the three checks below fired in the first nanosecond of a run from some
+random starts. Each was seen to fire after the reset once a local edit, never committed, gave it a
+bad state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - local edit and run
+     - seen
+   * - ``sova_in``, a pair finds the input buffer full
+     - array A never starts, ``workload``
+     - fires at 101 ns, from a zero and from a random start
+   * - ``sova_dly``, array B 256 or more pairs behind
+     - array B never starts, ``sova_dly`` alone with pairs at 5 in 12 cycles
+     - fires at 1,316 ns, from a zero and from a random start
+   * - ``sova_pcu``, two stages finish a row in one cycle
+     - stage 0's finish also drives stage 4's, ``workload``
+     - fires at 637 ns, from a zero and from a random start
+
+The checks of ``sova_tbu``, ``sova_rmu`` and ``sova_pcu_queue`` still judge from the first edge.
+From some random starts ``sova_tbu`` reports a row address of 127 and ``sova_rmu`` an unreleased
+bit overwritten, in the first cycle, before the reset has acted.
+
+Mutants
+=======
+
+signoff draws 30 mutants over the RTL and 20 more in control logic, and a mutant is caught when
+one run fails or hangs. The run on commit bec1ebc catches 28 of 30 over all modules and 17 of 20 in
+control logic, against bars of 26 and 14. The ambiguous run catches a bit of array A's best-state
+tree stuck at 1 (signoff's mutant 12), and the scan-mode part of ``reset_core`` catches the
+synchronizer bypass held in reset (mutant 21). The survivors below were studied one by one. None
+of them changes what the ports show within the specification, so they have no test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 27 65
+
+   * - mutant
+     - change
+     - why no run sees it
+   * - 6
+     - ``sova_dly``, ``capture`` stuck at 1, so the pair register reloads a slot in every cycle
+     - The delay macros hold their read data until the next read, and every read also moves
+       ``capture_slot`` and ``capture_macro``. The extra loads write the value that the slot
+       already holds. A probe over the 12 runs found the slot equal to the macro output in every
+       cycle outside a capture.
+   * - 28
+     - ``sova_csr``, the settle count runs 4, 2, 0 instead of 4, 3, 2, 1, 0
+     - The count holds the configuration and snapshot handshakes after ``ahb_hresetn`` until the
+       core has taken a request that the reset cut short. That request rose at least one ``hclk``
+       cycle before the reset edge, and the core takes it within three ``clk`` cycles of its
+       rise, which is before the first ``hclk`` edge after the reset. The shorter count still
+       waits until the third edge. The two counts differ only for an ``hclk`` period below about
+       0.94 ns, far from the specified 2.5 ns.
+   * - 93
+     - ``sova_pcu``, ``early_begin`` without ``!sweep_active``
+     - A sweep start lowers ``rows_ahead`` by 8, and during the sweep both banks are read in every
+       issue cycle but the last, so the count can rise by one or two before the sweep ends. The
+       term matters only if a sweep starts with 7 or more spare rows in the even bank, but a sweep
+       starts as soon as its rows and its frame are in. A probe over the 12 runs saw no spare row
+       at any start.
+   * - 102
+     - ``sova_reu``, ``row_write`` reset to 1
+     - One survivor write goes out in the first cycle after the reset, while array A's fresh flag
+       is still high. The reset leaves array A at phase 0, whose row is 3, and the trace-back's
+       write pointer at bank 0 and slot 0. Iteration 0 writes that row again before any
+       trace-back reads it.
+   * - 105
+     - ``sova_pcu``, ``early_begin`` without ``rows_ahead[1] == -1``
+     - The term only matters in a cycle where a sweep can start for another reason while an odd
+       row finishes. While no sweep runs, rows are written in the order they finish, so when the
+       even bank completes, the odd bank still lacks row a+45, whose write is the early start
+       itself. The other last condition is the frame, which is complete in the cycle after
+       ``b_start``, and array B finishes rows 2, 5, 10, 11 and 12 cycles after ``b_start`` in
+       every frame, never in the cycle after it. A probe over the 12 runs found no such cycle.
 
 Not covered
 ===========
@@ -239,6 +358,7 @@ Not covered
 - Counter saturation at 0xFFFFFFFF needs 4 x 10^9 events and is not simulated.
 - NPAIR = 2 is not built. The bench uses the NPAIR = 4 contract of 5 pairs in 12 cycles.
 - The metastable outcome of the reset synchronizer is emulated, not simulated.
-- Scan shift is left to its own script. The bench holds ``scan_en`` and ``scan_mode`` low.
+- Scan shift is left to its own script. The bench holds ``scan_en`` low, and raises
+  ``scan_mode`` only at the end of ``reset_core``.
 - Gate-level runs, coverage and mutants are run by signoff on this bench. R5, R6, R7 and R13 are
   covered by signoff and by RTL assertions, not by the bench.
