@@ -307,7 +307,8 @@ one run fails or hangs. The run on commit bec1ebc catches 28 of 30 over all modu
 control logic, against bars of 26 and 14. The ambiguous run catches a bit of array A's best-state
 tree stuck at 1 (signoff's mutant 12), and the scan-mode part of ``reset_core`` catches the
 synchronizer bypass held in reset (mutant 21). The survivors below were studied one by one. None
-of them changes what the ports show within the specification, so they have no test.
+of them changes what the ports show within the specification and the macro models, so they have
+no test.
 
 .. list-table::
    :header-rows: 1
@@ -318,10 +319,12 @@ of them changes what the ports show within the specification, so they have no te
      - why no run sees it
    * - 6
      - ``sova_dly``, ``capture`` stuck at 1, so the pair register reloads a slot in every cycle
-     - The delay macros hold their read data until the next read, and every read also moves
-       ``capture_slot`` and ``capture_macro``. The extra loads write the value that the slot
-       already holds. A probe over the 12 runs found the slot equal to the macro output in every
-       cycle outside a capture.
+     - In the macro model that the bench and signoff use, the read data holds until the next
+       read, and every read also moves ``capture_slot`` and ``capture_macro``. The extra loads
+       write the value that the slot already holds. A probe over the 12 runs found the slot equal
+       to the macro output in every cycle outside a capture. A macro that drives the old word on
+       a write, as the kit's behavioural model does, would let this mutant corrupt array B's
+       pairs.
    * - 28
      - ``sova_csr``, the settle count runs 4, 2, 0 instead of 4, 3, 2, 1, 0
      - The count holds the configuration and snapshot handshakes after ``ahb_hresetn`` until the
