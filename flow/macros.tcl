@@ -77,3 +77,18 @@ put_macro [lindex $delays 1] [expr {$delay_x + $delay_width + $delay_channel}] 0
 lassign [macro_size [lindex $competitors 0]] bank_width bank_height
 put_macro [lindex $competitors 0] [expr {$core_width - $bank_width}] 0 R0
 put_macro [lindex $competitors 1] [expr {$core_width - $bank_width}] [expr {$core_height - $bank_height}] MX
+
+# PIN ACCESS
+# Every macro signal pin must lie on an M4 track (see flow/pins.tcl).
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set tracks [$grid getGridY]
+set off_track 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    if {[expr {([$box yMin] + [$box yMax]) / 2}] ni $tracks} { incr off_track }
+  }
+}
+if {$off_track} { utl::error FLW 23 "$off_track macro pins lie off the M4 tracks" }

@@ -33,13 +33,23 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] ni $placed} { utl::error FLW 11 "port [$bterm getName] has no edge" }
 }
 
+# M4 TRACKS
+# A fakeram pin's centre lies 12 nm above a multiple of 48 nm from the macro's lower
+# edge, and the macros stand on rows that start 22.5 M4 pitches from the die's origin,
+# so every macro pin falls between two of the platform's M4 tracks and the router
+# cannot reach it (DRT-0418). The M4 tracks move up by half a pitch.
+set m4 [[ord::get_db_tech] findLayer M4]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m4]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.036 -y_pitch 0.048
+
 # Each pin goes on the nearest track of its layer: M4 tracks run at 0.048 um from
-# 0.012 um in y, and M5 tracks likewise in x.
+# 0.036 um in y, and M5 tracks at 0.048 um from 0.012 um in x.
 proc place_row {names layer edge start pitch} {
   upvar die_width die_width die_height die_height
+  set offset [dict get {M4 0.036 M5 0.012} $layer]
   set position $start
   foreach name $names {
-    set track [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+    set track [expr {$offset + round(($position - $offset) / 0.048) * 0.048}]
     switch $edge {
       west  { set location [list 0 $track]; set size {0.24 0.024} }
       east  { set location [list $die_width $track]; set size {0.24 0.024} }

@@ -173,7 +173,15 @@ dict for {chain order} $chains {
     set net [[[lindex $unit 0] findITerm CLK] getNet]
     dict lappend leaves [$net getName] $unit
   }
-  set start [scan_centre [[scan_driver $head_net] getInst]]
+  set driver [scan_driver $head_net]
+  if {$driver ne "NULL"} {
+    set start [scan_centre [$driver getInst]]
+  } elseif {[llength [$head_net getBTerms]]} {
+    set box [[lindex [[lindex [$head_net getBTerms] 0] getBPins] 0] getBBox]
+    set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    utl::error FLW 66 "chain $chain: its input net has no driver"
+  }
   set groups {}
   dict for {leaf members} $leaves {
     set x 0
