@@ -6,6 +6,15 @@ foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 
+# WIRES TO EXTRACT
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { incr routed }
+}
+if {$::env(VIEWS_PARASITICS) eq "extract" && $routed == 0} {
+  error "$::env(VIEWS_ODB) has no signal wires to extract"
+}
+
 # ABSTRACT
 # The grid made the M7 straps supply pins, so the abstract carries VDD and VSS.
 write_abstract_lef -bloat_occupied_layers $out/sova_dec.lef
@@ -30,13 +39,6 @@ write_verilog -include_pwr_gnd $out/sova_dec_pg.v
 
 # PARASITICS
 if {$::env(VIEWS_PARASITICS) eq "extract"} {
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { incr routed }
-  }
-  if {$routed == 0} {
-    error "$::env(VIEWS_ODB) has no signal wires to extract"
-  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
   write_spef $out/sova_dec.spef
@@ -49,7 +51,7 @@ if {$::env(VIEWS_PARASITICS) eq "extract"} {
 
 # FUNCTIONAL SDC
 # Written from the database, so that the reference pins of the port delays and the
-# reset synchroniser are resolved and the file stands alone.
+# reset synchronizer are resolved and the file stands alone.
 read_spef $out/sova_dec.spef
 set ::clock_tree_built $::env(VIEWS_CLOCK_TREE)
 read_sdc constraints/func.sdc
