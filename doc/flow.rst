@@ -18,7 +18,9 @@ target          what it runs                                 database
 ``checks``      floorplan and scan targets, feeds, grid DRC  reports under ``build/flow/``
 ==============  ===========================================  ===============================
 
-``cts``, ``route`` and ``final`` call the ORFS stages of the same names. The flow uses 6 threads
+``cts``, ``route`` and ``final`` run the ORFS stages of the same names, and ``final`` ends with
+the GDS. A stage is run again when the content of its inputs changes (a digest under
+``build/flow/stamps/``), so a fresh checkout reuses a kept build folder. The flow uses 6 threads
 (``NUM_CORES``), and ``FLOW_VARIANT`` selects the build folder. Two runs must never share a
 variant, since ORFS writes every stage's database and log under fixed names there. A run that is
 recorded synthesizes a committed RTL, exported with ``git archive`` under
@@ -282,6 +284,43 @@ Placement
 Global placement is timing-driven and routability-driven at the 1.25 ns clock from the first
 run, with a target density of 0.62. The placer's timing repair, the resizer at the end of
 placement and the detailed placer are ORFS's own. Hold is not repaired before the clock tree.
+
+Clock tree
+==========
+
+Each SRAM is clocked through its own clock gate, so the tree builder sees the gates as sinks
+of the ``clk`` tree and builds one more tree behind each gate. The SRAM clock pins are the
+only loads of their gates' outputs and stay on the register tree.
+
+- ``flow/cts_pre.tcl`` sets the clock wires to M5's resistance. The platform's estimate of
+  51 ohm/um is for thin layers, while the tree is routed on M4 and M5 at about 19 ohm/um.
+- The tree uses BUFx12_ASAP7_75t_L only (``CTS_BUF_LIST``).
+- ``flow/cts_post.tcl`` orders the scan chains again (``flow/scan_reorder.tcl``), then sets
+  ``::clock_tree_built``, reads the SDC again so that the port budgets count from the built
+  tree's mean arrival, and repairs setup and hold with both corners loaded. The flow's own
+  repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``), since it would run before the
+  SDC is read again.
+
+The first tree (variant s2) inserted 6,963 hold buffers, nearly all on scan links: a link
+between flops on different leaves of the tree sees the skew between the leaves as hold time,
+and the placement order of the chains crosses leaves at almost every flop. The reorder keeps
+each chain's flops and domain, and orders them leaf by leaf. A flop whose output reaches only
+the next flop of the chain travels with it, so that a synchronizer's stages stay together. On
+the s2 tree it removed 5,496 of the hold buffers and left 61 scan inputs under the hold margin.
+The order is written to ``4_scan_chains.rpt``, and the shift simulation passes on the result.
+
+Routing and finish
+==================
+
+Global and detailed routing use M2 to M7 with the platform's layer adjustment of 0.25, and the
+flow repairs setup and hold again with the global-route parasitics. The fakeram pins are on
+M4 at the macro's west edge. The platform's M4 tracks start 12 nm from the die's origin, which
+put every macro pin half a pitch off its track and stopped detailed routing (DRT-0418, then
+DRT-0255 at the delay macros). ``flow/pins.tcl`` moves the M4 tracks up by 24 nm, and
+``flow/macros.tcl`` stops the floorplan when a macro pin is off its track.
+
+``make final`` adds fill and decap cells, writes ``6_final.odb`` and streams the GDS. The
+fakeram has no layout, so its cells stay empty in the GDS (``GDS_ALLOW_EMPTY``).
 
 Checks
 ======

@@ -53,8 +53,18 @@ module sova_pcu_queue #(
   end
 
   // CHECKS
+  // From a random start rst is itself unknown until the synchronizer has flushed, so the checks
+  // begin after the first edge with rst high. The flag serves the checks alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(push && !pop && count == (PTR_W + 1)'(DEPTH))) else $error("sova_pcu_queue: row lost on a full queue");
       assert (!(pop && empty)) else $error("sova_pcu_queue: pop of an empty queue");
     end

@@ -180,6 +180,16 @@ module sova_rmu #(
   end
 
   // CHECKS
+  // From a random start rst is itself unknown until the synchronizer has flushed, so the checks
+  // begin after the first edge with rst high. The flag serves the checks alone.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Fill marks exist for the assertions only.
   logic [ENTRIES-1:0]    filled;
   logic [FLAG_ITERATIONS-1:0] flags_filled;
@@ -192,15 +202,15 @@ module sova_rmu #(
       released_count <= 0;
     end else begin
       if (res_valid) begin
-        assert (!filled[write_base] && !filled[write_base + 6'd1])
+        assert (!reset_seen || (!filled[write_base] && !filled[write_base + 6'd1]))
           else $error("sova_rmu: unreleased bit overwritten at entry %0d", write_base);
         filled[write_base] <= 1'b1;
         filled[write_base + 6'd1] <= 1'b1;
       end
       if (release_bit) begin
-        assert (filled[read_entry] || bypass_upper || bypass_lower)
+        assert (!reset_seen || filled[read_entry] || bypass_upper || bypass_lower)
           else $error("sova_rmu: bit %0d released before it was ready", released_count);
-        assert (flags_filled[read_iteration])
+        assert (!reset_seen || flags_filled[read_iteration])
           else $error("sova_rmu: flags of pair %0d released before they came", released_count);
         filled[read_entry] <= 1'b0;
         if (read_step == 3'(STEPS - 1)) begin
@@ -209,7 +219,7 @@ module sova_rmu #(
         released_count <= released_count + 1;
       end
       if (flags_valid) begin
-        assert (!flags_filled[flag_write]) else $error("sova_rmu: unreleased pair flags overwritten");
+        assert (!reset_seen || !flags_filled[flag_write]) else $error("sova_rmu: unreleased pair flags overwritten");
         flags_filled[flag_write] <= 1'b1;
       end
     end

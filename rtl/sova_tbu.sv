@@ -270,8 +270,18 @@ module sova_tbu #(
   assign busy = write_valid | active | out_active | ml_valid;
 
   // CHECKS
+  // From a random start rst is itself unknown until the synchronizer has flushed, so the checks
+  // begin after the first edge with rst high. The flag serves the checks alone.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(bank_read[b] & bank_write[b])) else $error("sova_tbu: read and write on bank %0d", b);
         assert (!ce[b] || addr[b] < 7'(BLOCK * ROWS)) else $error("sova_tbu: row address %0d on bank %0d", addr[b], b);

@@ -1,10 +1,13 @@
 include = ["signoff/sova_dec.limits.toml", "signoff/sova_dec.power.toml"]
 design = "design.json"
 
+[vars]
+variant = "main"                # the flow's FLOW_VARIANT
+
 [files]
-synth = "build/flow/results/asap7/sova_dec/main/1_2_yosys.v"
-odb = "build/flow/results/asap7/sova_dec/main/6_final.odb"
-gds = "build/flow/results/asap7/sova_dec/main/6_final.gds"
+synth = "build/flow/results/asap7/sova_dec/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/sova_dec/$variant/6_final.odb"
+gds = "build/flow/results/asap7/sova_dec/$variant/6_final.gds"
 
 # MODES
 [[mode]]
