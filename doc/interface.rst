@@ -116,6 +116,11 @@ edge 4 on, and pairs presented at edges 1 to 3 are ignored. A source that cannot
 was edge 1 sends its first pair no earlier than the fifth edge after ``rst_n`` rises, which is
 edge 4 in the late case and edge 5 in the early one. The first accepted pair is pair 0.
 
+Scan mode. With ``scan_mode`` high the synchronizer is bypassed and ``rst_n`` is the internal
+reset itself, so that a tester controls it directly. With ``scan_en`` low the decoder then runs as
+in normal operation, except that ``dec_valid`` is low from the first ``clk`` edge after ``rst_n``
+falls, and the pair presented at the first edge after ``rst_n`` rises is pair 0.
+
 Clock gates. Every clock gate of the core is open while the internal reset is asserted, so that
 every flop behind a gate is reset, including during a gap in the stream.
 
