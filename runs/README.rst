@@ -56,6 +56,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0.09 % of tiles
      - 0
      - 10,351 (45 %)
+   * - route_s2
+     - 2da47bb
+     - detailed route failed
+     - +159.6 (tree)
+     - 0
+     - +15.6 (6,963 buffers)
+     - 0
+     - 
+     - 11,101 (49 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -68,6 +77,10 @@ Area is the placed cell and macro area with the utilization of the core.
   ``acs_b_fresh`` to ``u_pcu.banks[1].u_queue.data[3][12]``, 973.5 ps through 15 cells.
   ``check-floorplan`` (56 passed), ``check-feeds``, the floorplan check's test, ``check-grid`` and
   ``early`` pass.
+
+- ``route_s2``: the first clock tree and routing attempt. Timing is after the tree with
+  propagated clocks and placement parasitics, and the area after global routing. Detailed
+  routing stopped on macro pins that lay off the M4 tracks. See ``route_s2.rst``.
 
 The early grid DRC was also run on that floorplan with pdngen's own via arrays between M6 and M7,
 which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
