@@ -5,3 +5,13 @@ export PRE_CTS_TCL = $(SOVA_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(SOVA_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# TIMING REPAIR
+# Repair runs after the tree and again at global route. A scan link between flops on
+# one leaf has about 17 ps of hold slack at FF (clock-to-QN 30 ps, hold 5 ps, 8 ps of
+# uncertainty), so a margin of 20 ps put a buffer on almost every link (5,939 in the
+# tree stage of variant main). 10 ps keeps a margin over sign-off's extraction and
+# leaves those links alone.
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10

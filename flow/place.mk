@@ -4,6 +4,3 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SOVA_ROOT)/flow/scan_stitch.tcl
 export SOVA_SCAN_CHAINS = 8
-export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
