@@ -38,19 +38,11 @@ the worst at -75.9 ps:
    worst slack min 15.61
 
 Nearly every endpoint was a scan input. The chains were ordered at placement by location alone,
-so almost every link joins flops on different leaves of the tree, and the skew between the
-leaves is seen as hold time on a link that has no logic. ``flow/scan_reorder.tcl`` now orders
-each chain again after the tree, leaf by leaf. Applied to ``4_cts.odb`` in a separate session:
-
-=====================================  ============  =============
-placement parasitics, fast corner      before        after
-=====================================  ============  =============
-buffers on scan links                  as repaired   5,496 removed
-scan inputs under 28 ps of hold slack  0             61
-worst hold slack                       +15.6 ps      -37.7 ps
-=====================================  ============  =============
-
-The reordered database passed the scan shift simulation on all eight chains.
+so most links join flops on different leaves of the tree. ``flow/scan_reorder.tcl`` now orders
+each chain again after the tree, leaf by leaf, and the shift simulation passes on the reordered
+database. A first measurement of its effect on this tree counted only scan inputs with negative
+hold slack (0 before, 61 after removing 5,496 link buffers), not those under the margin. The
+margin turned out to be the main cause, see ``cts_hold.rst``.
 
 Global route
 ============
