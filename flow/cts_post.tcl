@@ -6,6 +6,7 @@ source $::env(SOVA_ROOT)/flow/scan_reorder.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SOVA_SDC)
 estimate_parasitics -placement
+source $::env(SOVA_ROOT)/flow/port_balance.tcl
 
 # TIMING REPAIR
 repair_timing_helper
