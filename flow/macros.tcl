@@ -57,10 +57,14 @@ set channel 14.0
 set centre [expr {round(0.445 * $core_width / 0.054) * 0.054}]
 set west_x [expr {$centre - $channel / 2 - $bank_width}]
 set east_x [expr {$centre + $channel / 2}]
+# The upper bank stands 0.288 um (six M4 tracks) above the lower one. Abutted, the
+# route to the upper bank's lowest pin broke M4 spacing to the lower bank's obstruction
+# in variant main.
+set stack_gap 0.288
 put_macro [lindex $survivors 0] $west_x 0 MY
-put_macro [lindex $survivors 1] $west_x $bank_height MY
+put_macro [lindex $survivors 1] $west_x [expr {$bank_height + $stack_gap}] MY
 put_macro [lindex $survivors 2] $east_x 0 R0
-put_macro [lindex $survivors 3] $east_x $bank_height R0
+put_macro [lindex $survivors 3] $east_x [expr {$bank_height + $stack_gap}] R0
 
 # DELAY MACROS
 # Both are mirrored so that their pins face east into array B, each with a channel
