@@ -57,7 +57,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 	@$(STAMP) $@ $< flow/place.mk flow/scan_stitch.tcl
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	@$(STAMP) $@ $< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/port_balance.tcl
+	@$(STAMP) $@ $< flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/scan_outputs.tcl flow/port_balance.tcl
 
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $< flow/route.mk $(wildcard flow/route_*.tcl)

@@ -1,4 +1,5 @@
 source $::env(SOVA_ROOT)/flow/scan_reorder.tcl
+source $::env(SOVA_ROOT)/flow/scan_outputs.tcl
 
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival at the registers, which exists only
@@ -12,6 +13,7 @@ source $::env(SOVA_ROOT)/flow/port_balance.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
