@@ -26,7 +26,9 @@ module sova_acs_link #(
   localparam int TOTAL = chain_offset(NPAIR, 0);
 
   // DELAY CHAINS
-  logic [WIDTH-1:0] delay_line [TOTAL];
+  // Packed, so that synthesis keeps one flop per bit under the RTL's name. As an unpacked
+  // array it was inferred as a memory and regrouped into wider words.
+  logic [TOTAL-1:0][WIDTH-1:0] delay_line;
 
   for (genvar lane = 0; lane < NPAIR; lane++) begin : chains
     for (genvar side = 0; side < 2; side++) begin : sides
