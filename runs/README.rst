@@ -65,6 +65,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 
      - 11,101 (49 %)
+   * - signoff_main
+     - 6f87198
+     - GDS, whole sign-off
+     - -248 (scan inputs)
+     - 
+     - +3.8 (sign-off)
+     - 0
+     - 2 (router)
+     - 11,005 (48 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -81,6 +90,10 @@ Area is the placed cell and macro area with the utilization of the core.
 - ``route_s2``: the first clock tree and routing attempt. Timing is after the tree with
   propagated clocks and placement parasitics, and the area after global routing. Detailed
   routing stopped on macro pins that lay off the M4 tracks. See ``route_s2.rst``.
+
+- ``signoff_main``: the first run to GDS and the first whole sign-off, in variant ``main``.
+  Timing and DRC are sign-off's, with extracted parasitics. See ``signoff_main.rst`` and, for
+  the hold repair of its tree stage, ``cts_hold.rst``.
 
 The early grid DRC was also run on that floorplan with pdngen's own via arrays between M6 and M7,
 which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
