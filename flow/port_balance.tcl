@@ -1,10 +1,13 @@
 # PORT REGISTERS
 # The tree builder balances each gated tree on its own, so the registers at the sym_
 # and dec_ pins can sit 50 ps apart, while the port budgets count from the mean arrival
-# and the specification wants them within 30 ps of each other. A register that arrives
-# early gets a buffer in front of its clock pin. A late one moves to the input of its
-# leaf buffer. Each round measures again at the slow corner.
-set port_window 12e-12
+# and the specification wants them within 30 ps of each other. Each round measures at
+# the slow corner and puts a buffer in front of the clock pin of every port register
+# that arrives more than 20 ps before the latest one, counted at most 30 ps after the
+# mean. A buffer adds 15 to 40 ps, so the group drifts later, up to that bound. Moving
+# late registers up the tree instead swung one of them to 55 ps early.
+set port_window 20e-12
+set port_ceiling 30e-12
 set port_buffer BUFx2_ASAP7_75t_L
 
 set port_inputs [get_ports {sym_*} -filter "direction == input"]
@@ -27,35 +30,18 @@ proc port_offsets {registers} {
 }
 
 set inserted 0
-set moved 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set offsets [port_offsets $port_registers]
+  set latest [tcl::mathfunc::min $port_ceiling [tcl::mathfunc::max {*}[lmap entry [dict values $offsets] { lindex $entry 1 }]]]
   set changed 0
   dict for {name entry} $offsets {
     lassign $entry pin offset
-    set clock_pin [sta::sta_to_db_pin $pin]
-    set net [$clock_pin getNet]
-    if {$offset < -$port_window} {
-      insert_buffer -buffer_cell $port_buffer -net [$net getName] -load_pins [list $pin] \
-        -buffer_name port_clock_buf_${inserted}
-      incr inserted
-      set changed 1
-    } elseif {$offset > $port_window} {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-      }
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-      set upper NULL
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal]} { set upper [$iterm getNet] }
-      }
-      if {$upper eq "NULL"} continue
-      $clock_pin disconnect
-      $clock_pin connect $upper
-      incr moved
-      set changed 1
-    }
+    if {$offset >= $latest - $port_window} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -load_pins [list $pin] \
+      -buffer_name port_clock_buf_${inserted}
+    incr inserted
+    set changed 1
   }
   if {!$changed} break
   estimate_parasitics -placement
@@ -63,5 +49,5 @@ for {set round 0} {$round < 4} {incr round} {
 
 set offsets [port_offsets $port_registers]
 set values [lmap entry [dict values $offsets] { lindex $entry 1 }]
-utl::info FLW 70 [format "port registers: %d, %d clock buffers added, %d moved up a level, offsets %.1f to %.1f ps at the slow corner" \
-  [dict size $offsets] $inserted $moved [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+utl::info FLW 70 [format "port registers: %d, %d clock buffers added, offsets %.1f to %.1f ps at the slow corner" \
+  [dict size $offsets] $inserted [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
