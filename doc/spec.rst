@@ -256,6 +256,9 @@ Clocks, resets and test
   only when its next iteration's five pairs are in, so a gap in the stream stops its clock.
 - Every gate enable is forced on while the core reset is asserted and while ``scan_en`` is high,
   so that synchronous resets and shifts reach gated flops.
+- ``clk`` has one tree from the north pin, with the SRAM clock pins on the register tree. The
+  registers at the ``sym_`` and ``dec_`` pins are clocked within 30 ps of each other, at every
+  corner.
 - ``hclk`` drives the AHB slave and its registers only. The configuration crosses to ``clk`` by a
   request and acknowledge handshake with the data held stable, and the counters cross back as a
   snapshot with the same handshake. Holding registers have no reset; only the request and
