@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match "TAPCELL*" [$master getName]]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   } else {
     set kind cell
