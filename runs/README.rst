@@ -74,6 +74,24 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 2 (router)
      - 11,005 (48 %)
+   * - signoff_m3
+     - 6f87198
+     - GDS, sign-off in parts
+     - +106.4 (sign-off)
+     - 0
+     - -2.0 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 10,636 (47 %)
+   * - signoff_m4
+     - 9fd4878
+     - GDS, sign-off in parts
+     - +127.4 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0 (router)
+     - 10,676 (47 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -94,6 +112,9 @@ Area is the placed cell and macro area with the utilization of the core.
 - ``signoff_main``: the first run to GDS and the first whole sign-off, in variant ``main``.
   Timing and DRC are sign-off's, with extracted parasitics. See ``signoff_main.rst`` and, for
   the hold repair of its tree stage, ``cts_hold.rst``.
+
+- ``signoff_m3`` and ``signoff_m4``: the flow with the fixes of ``signoff_main``, in variants
+  ``m3`` and ``m4``. Sign-off ran in parts. See ``signoff_m4.rst``.
 
 The early grid DRC was also run on that floorplan with pdngen's own via arrays between M6 and M7,
 which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
