@@ -295,11 +295,21 @@ only loads of their gates' outputs and stay on the register tree.
 - ``flow/cts_pre.tcl`` sets the clock wires to M5's resistance. The platform's estimate of
   51 ohm/um is for thin layers, while the tree is routed on M4 and M5 at about 19 ohm/um.
 - The tree uses BUFx12_ASAP7_75t_L only (``CTS_BUF_LIST``).
+- Before the tree, each SRAM's clock gate is moved 3 um in front of its macro's clock pin. Left
+  where the placer put it, beside its enable logic, one gate drove the pin over 26 fF with a
+  78 ps edge and clocked the macro 27 ps after the flops that feed it.
 - ``flow/cts_post.tcl`` orders the scan chains again (``flow/scan_reorder.tcl``), then sets
   ``::clock_tree_built``, reads the SDC again so that the port budgets count from the built
   tree's mean arrival, and repairs setup and hold with both corners loaded. The flow's own
   repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``), since it would run before the
   SDC is read again.
+- Between the SDC and the repair, ``flow/port_balance.tcl`` puts a BUFx2 in front of the clock
+  pin of each ``sym_`` and ``dec_`` register that arrives more than 20 ps before the latest of
+  them (counted at most 30 ps after the mean), and measures again, for up to eight rounds.
+- ``flow/scan_outputs.tcl`` puts a buffer between each chain's output gate and its
+  ``scan_out`` port, since the flow's port buffering ran before the chains existed.
+- Hold is repaired to a margin of 10 ps. The runs in ``runs/`` show why: 20 ps put a buffer on
+  almost every scan link, and 10 ps left 1 to 12 ps over the extracted result at the SRAM pins.
 
 The first tree (variant s2) inserted 6,963 hold buffers, nearly all on scan links: a link
 between flops on different leaves of the tree sees the skew between the leaves as hold time,
