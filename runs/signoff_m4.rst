@@ -14,7 +14,9 @@ which moved late registers up the tree.
   NUM_CORES=8`` took about 100 minutes. Detailed routing ended with 0 markers.
 
 Sign-off ran in parts on each (``--only``), so neither run is a verdict. Lock, design, bench,
-coverage, mutants and goals ran on the same commit in a run of their own.
+coverage, mutants and goals ran on RTL 9fd4878 in a run of their own: bench 16 of 16, coverage
+94.5 % of lines and 93.8 % of branches, mutants 28 of 30 and 17 of 20, and goals open on the
+throughput row only.
 
 Results
 =======
@@ -31,8 +33,8 @@ electrical    PASS                                 PASS
 rtl           PASS                                 PASS
 gatesim       not run                              PASS, 24 of 24
 equiv, lvs    PASS                                 PASS
-power, ir     PASS                                 @@M4B@@
-drc           PASS                                 @@M4DRC@@
+power, ir     PASS, drop 2.14 %                    PASS, drop 2.14 % (VDD), 2.03 % (VSS)
+drc           PASS, 0 judged, 17,181 stock         not finished in this pass
 ============  ===================================  ===================================
 
 Slew
@@ -79,5 +81,5 @@ clock latency, SS           306 ps      307 ps
 port-register skew          35.0 ps     47.6 ps
 ==========================  ==========  ==========
 
-The project's own checks on m4: no shape above M7 in the GDS, SLVT @@VT@@ of the standard
+The project's own checks on m4: no shape above M7 in the GDS, SLVT 4.23 % of the standard
 cells, and the shift simulation passed on all eight chains of the final netlist.
