@@ -309,7 +309,7 @@ only loads of their gates' outputs and stay on the register tree.
 - ``flow/scan_outputs.tcl`` puts a buffer between each chain's output gate and its
   ``scan_out`` port, since the flow's port buffering ran before the chains existed.
 - Hold is repaired to a margin of 10 ps. The runs in ``runs/`` show why: 20 ps put a buffer on
-  almost every scan link, and 10 ps left 1 to 12 ps over the extracted result at the SRAM pins.
+  almost every scan link, and 10 ps left 1.3 ps of hold at the SRAM pins after extraction in run m4.
 
 The first tree (variant s2) inserted 6,963 hold buffers, nearly all on scan links: a link
 between flops on different leaves of the tree sees the skew between the leaves as hold time,

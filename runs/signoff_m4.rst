@@ -52,7 +52,7 @@ net of their leaf buffer, which spans the die, and on the tree of m4 it left ``u
 
    [INFO FLW-0070] port registers: 21, 2 clock buffers added, 33 moved up a level, offsets -55.4 to 13.7 ps at the slow corner
 
-The balance now adds clock buffers only (flow after 7cfa1e7). Applied to the tree of m4 in a
+The balance now adds clock buffers only (fc74e36). Applied to the tree of m4 in a
 separate session it gave offsets of 9.0 to 28.9 ps (SS) and 6.2 to 23.8 ps (FF) with 24
 buffers, but that tree already held the moved registers, so the new rule has not yet been
 through routing.
@@ -62,8 +62,7 @@ Hold
 
 m3 missed hold by 2.0 ps at the SRAM data pins, behind the gate that clocked the macro late.
 m4 moves the SRAM clock gates in front of their macros and passes hold at every corner, with
-1.3 ps to spare. The flow's hold margin of 10 ps thus left between 8 and 12 ps over the
-extracted result.
+1.3 ps to spare, where the flow's own estimate after global routing had repaired to 10 ps.
 
 Sizes
 =====
