@@ -34,7 +34,7 @@ rtl           PASS                                 PASS
 gatesim       not run                              PASS, 24 of 24
 equiv, lvs    PASS                                 PASS
 power, ir     PASS, drop 2.14 %                    PASS, drop 2.14 % (VDD), 2.03 % (VSS)
-drc           PASS, 0 judged, 17,181 stock         not finished in this pass
+drc           PASS, 0 judged, 17,181 stock         PASS, 0 judged, 16,953 stock
 ============  ===================================  ===================================
 
 Slew
