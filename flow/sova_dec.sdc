@@ -10,3 +10,8 @@ source constraints/common.sdc
 set_false_path -setup -from [get_ports {scan_en scan_mode scan_in[*]}]
 # As above, for the chain outputs.
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Hold at the SRAM data pins read 15 to 25 ps better in the flow's estimate than in
+# sign-off's extraction, so the flow repairs those pins to 10 ps more than the clock's
+# own hold uncertainty. Sign-off reads the uncertainty of the clock alone.
+set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"] -filter "direction == input && name == clk"]
