@@ -467,8 +467,14 @@ target                  holds the design to                                     
 ``clock-report``        a built clock tree, at every corner                            every clock
 ``clock-report``        port registers' clock arrival from the mean of the clock's     5 % of the
                         registers, at every corner                                     period
+``clock-report``        spread of the ``sym_`` and ``dec_`` registers' clock arrival,  30 ps
+                        at every corner
 ``clock-report``        clock slew at register clock pins, typical corner              60 ps
 ======================  =============================================================  ===============
+
+The port-register spread fails on the routed block of variant m4 (59.6 ps at the slow corner,
+where the port balance of that flow had moved registers up the tree) and passes on the release
+build of cc531b1 (17.3 ps).
 
 The inputs are ``UPPER_METAL_GDS``, ``VT_ODB`` and ``CLOCK_ODB``, by default the variant's
 ``6_final.gds`` and ``6_final.odb``.

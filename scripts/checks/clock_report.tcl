@@ -138,6 +138,7 @@ proc judge {name ok detail} {
   lappend ::verdicts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
 }
 set slew_limit 60.0
+set spread_limit 30.0
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set period [get_property $clock period]
@@ -209,6 +210,13 @@ foreach clock [all_clocks] {
   if {[llength $ports]} {
     judge "port_skew/$name" [expr {$off <= $share_limit}] \
       [format "%.1f ps from the mean of %.1f ps, at most %.1f ps (5 %% of the period)" $off $mean $share_limit]
+  }
+  # The specification holds the sym_ and dec_ registers, the port registers of clk,
+  # within 30 ps of each other.
+  if {[llength $ports] && $name eq "clk"} {
+    set spread [expr {$port_high - $port_low}]
+    judge "port_spread/$name" [expr {$spread <= $spread_limit}] \
+      [format "%.1f ps between the earliest and latest port register, at most %.1f ps" $spread $spread_limit]
   }
   if {$corner eq "typical"} {
     judge "slew/$name" [expr {$slew <= $slew_limit}] [format "%.1f ps, at most %.1f ps at the typical corner" $slew $slew_limit]
