@@ -310,6 +310,11 @@ only loads of their gates' outputs and stay on the register tree.
   ``scan_out`` port, since the flow's port buffering ran before the chains existed.
 - Hold is repaired to a margin of 10 ps. The runs in ``runs/`` show why: 20 ps put a buffer on
   almost every scan link, and 10 ps left 1.3 ps of hold at the SRAM pins after extraction in run m4.
+- The flow SDC gives the SRAM clock pins 18 ps of hold uncertainty against the clock's 8 ps, so
+  the SRAM data pins are repaired to 10 ps more. The flow's estimate at those pins was 15 to 25 ps
+  better than sign-off's extraction in m3 and m4. With the extra margin the worst SRAM pin has
+  5.9 ps of hold at sign-off (run ``signoff_cc531b1``). Sign-off reads the clock's own
+  uncertainty.
 
 The first tree (variant s2) inserted 6,963 hold buffers, nearly all on scan links: a link
 between flops on different leaves of the tree sees the skew between the leaves as hold time,
@@ -473,8 +478,8 @@ target                  holds the design to                                     
 ======================  =============================================================  ===============
 
 The port-register spread fails on the routed block of variant m4 (59.6 ps at the slow corner,
-where the port balance of that flow had moved registers up the tree) and passes on the release
-build of cc531b1 (17.3 ps).
+where the port balance of that flow had moved registers up the tree) and passes on the routed
+block of run ``signoff_cc531b1`` (17.3 ps).
 
 The inputs are ``UPPER_METAL_GDS``, ``VT_ODB`` and ``CLOCK_ODB``, by default the variant's
 ``6_final.gds`` and ``6_final.odb``.

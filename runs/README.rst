@@ -92,6 +92,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router)
      - 10,676 (47 %)
+   * - signoff_cc531b1
+     - 9fd4878
+     - GDS, whole sign-off
+     - +173.3 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 10,603 (46 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -115,6 +124,11 @@ Area is the placed cell and macro area with the utilization of the core.
 
 - ``signoff_m3`` and ``signoff_m4``: the flow with the fixes of ``signoff_main``, in variants
   ``m3`` and ``m4``. Sign-off ran in parts. See ``signoff_m4.rst``.
+
+- ``signoff_cc531b1``: ``make signoff`` from a clean checkout of cc531b1 with an empty build
+  folder, to GDS and through the whole sign-off. The design passes every check. The verdict
+  failed on pending rows that nothing failed under any more, and is open on throughput. The
+  figures are in ``signoff.csv``. See ``signoff_cc531b1.rst``.
 
 The early grid DRC was also run on that floorplan with pdngen's own via arrays between M6 and M7,
 which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
