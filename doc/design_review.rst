@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported faults that they
-could show. A second reading of the plan and the requirements later added cases R10 to R13. Each
+could show. A second reading of the plan and the requirements later added cases R10 to R13, and
+a review of the change of size from NPAIR = 4 to NPAIR = 2 added R14 to R17. Each
 fault below is fixed in the specification, and each has the test or run that covers it. Test names
 are runs of the top-level testbench (``+test=NAME``, see the verification plan).
 
@@ -23,12 +24,12 @@ are runs of the top-level testbench (``+test=NAME``, see the verification plan).
        between, so an iteration takes at least 12 cycles. A source at one pair every 2 cycles
        sends 6 pairs per iteration, and the stream overruns with no back-pressure.
      - critical
-     - Iteration of 32/NPAIR + 4 cycles (12 at NPAIR = 4), source limited to 5 pairs in any 12
-       cycles, excess pairs dropped and counted. The one-bit-per-2-cycles target stays open with
-       this bound as its reason (NPAIR = 8 would meet it, outside the accepted range). No extra
-       register in the ring.
-     - ``workload`` prints FIGURE cycles_per_bit over at least 10,000 pairs at 5 in 12 with
-       OVERRUNS at 0; ``overrun`` at 6 in 12 counts every excess pair
+     - Iteration of 32/NPAIR + 4 cycles, which is 12 at NPAIR = 4 and 20 at NPAIR = 2. The block
+       is built at NPAIR = 2, where five steps in 20 cycles meet the 2-pair target of one bit every
+       4 cycles at the bound. The source keeps to the decoder's rate with a burst allowance, and
+       pairs beyond the input buffer are dropped and counted (R14). No extra register in the ring.
+     - ``workload`` prints FIGURE npair and FIGURE cycles_per_bit over at least 10,000 pairs at
+       the full rate with OVERRUNS at 0; ``overrun`` counts every excess pair
    * - R2
      - With synchronous resets and clock gates that open only when five pairs wait, ``rst_n``
        during an input gap or at power-up leaves the arrays, the REU and the pointers unclocked.
@@ -126,3 +127,40 @@ are runs of the top-level testbench (``+test=NAME``, see the verification plan).
        the internal reset both rises and falls after a ``clk`` edge.
      - signoff crossings (the raw reset reaches only the synchronizer) and timing (every path
        from the internal reset is a timed ``clk`` path)
+   * - R14
+     - At NPAIR = 2 the decoder's rate equals the required rate, so a window rule of 5 pairs in
+       the last 20 cycles drops pairs of a depunctured stream at the full average rate. At rate
+       7/8 pairs leave at cycles 3, 7, 10, 14, 17, 21 and so on, the pair at 21 finds 5 in its
+       window, and one pair in 7 is lost from there on. Each lost pair costs a trellis step, so
+       every later bit is wrong. Rate 3/4 fails the same way.
+     - critical
+     - Pairs are accepted while fewer than 10 wait in the input buffer. The source contract is a
+       burst bound of at most 5n/I + 2 pairs in any n cycles (n/4 + 2 at NPAIR = 2), which every
+       depunctured stream at the full rate keeps, and which leaves at most 6 pairs waiting.
+       Iterations run back to back while pairs wait.
+     - ``rates``: every code rate from 1/2 to 7/8 depunctured at the full average rate, at least
+       10,000 pairs each, OVERRUNS at 0 and every bit and reliability equal to the model's;
+       ``overrun`` above the contract counts every excess pair
+   * - R15
+     - The goals kept the 4-pair figures of 2 cycles a bit and 640 cycles, which NPAIR = 2 fails
+       although it meets the requirements at 2 pairs (4 cycles a bit, 320 steps or 1,280 cycles).
+     - serious
+     - The goals are stated in terms of NPAIR: cycles a bit x NPAIR / 8 and latency cycles x
+       NPAIR / 2560, each at most 1. The workload run prints FIGURE npair.
+     - sign-off goals at NPAIR = 2
+   * - R16
+     - The outline derived at NPAIR = 4 leaves NPAIR = 2 at about 42 % utilization, below the
+       floorplan check's 45 to 47 %.
+     - moderate
+     - The outline is derived again at 46 % from the NPAIR = 2 netlist, the feed points are
+       regenerated and the RTL is frozen again.
+     - ``make checks`` (floorplan check and feed points); the README states the die area
+   * - R17
+     - The top-level testbench was fixed to the 4-pair contract and NPAIR was set only by the
+       RTL's default. At NPAIR = 2 the bench's source pattern loses a pair that its model counts,
+       and the front unit benches had never run the 2-pair input unit.
+     - serious
+     - NPAIR is set once, in ``sova_pkg``, and the units, the testbench, the model's timing and
+       the flow read it there. The bench derives its source patterns and contract from it.
+     - every top-level run at NPAIR = 2 with FIGURE npair; the front unit benches at NPAIR = 2
+       and 4

@@ -55,20 +55,32 @@ decoder has opened (see Core reset). The other ``sym_`` inputs are sampled at th
 ignored when ``sym_valid`` is low. There is no back-pressure. Gaps of any length are allowed, and
 the decoder then stalls by clock gates without losing state.
 
-The source sends at most 5 pairs in any 12 consecutive cycles (in any 20 at NPAIR = 2).
+The decoder takes five pairs an iteration, and an iteration takes I cycles (20 at NPAIR = 2,
+12 at NPAIR = 4), so its rate is one pair every 4 cycles at NPAIR = 2. The source must keep to
+this rate with a burst allowance of B = 2 pairs: in any n consecutive cycles it sends at most
+5n/I + 2 pairs (n/4 + 2 at NPAIR = 2). A depuncturer that sends each pair when the last of its
+transmitted bits has arrived, with the channel bits at the full average rate, stays within 1.5
+pairs of the rate at every code rate from 1/2 to 7/8, so it keeps to the contract.
 
 Overrun
 -------
 
-A pair is accepted only while fewer than 5 pairs have been accepted in the 11 cycles before it
-(19 at NPAIR = 2), so the accepted stream never exceeds the decoder's rate. A pair beyond the rate
-is dropped: it gets no number, it is not decoded, and the overrun counter counts it. Which pairs
-are dropped therefore follows from the timing of ``sym_valid`` alone. A source that keeps the rate
-never loses a pair.
+Accepted pairs wait in an input buffer of 10 pairs until array A takes five of them at the start
+of an iteration. A pair is accepted when fewer than 10 pairs wait and is dropped otherwise. A
+dropped pair gets no number, is not decoded, and the overrun counter counts it. A source within
+the contract leaves at most 4 + B = 6 pairs waiting, so it never loses a pair, and the buffer
+takes up to 4 pairs beyond the contract before it drops.
 
-Accepted pairs wait in an input buffer of 10 pairs until array A takes five of them at the start of
-an iteration. An iteration starts when five pairs wait and the previous iteration started at least
-12 cycles before (20 at NPAIR = 2). At the rate the buffer never fills.
+Which pairs are dropped follows from the timing of ``sym_valid`` alone. Let w(e) be the number of
+pairs waiting and g(e) the cycles since the last iteration start, at most I, both just after edge
+e, and let S(e) be 1 when an iteration starts at edge e. After the core reset w = 0, g = I and
+S = 0. A pair sampled at edge e is accepted when w(e) < 10, and then
+
+- w(e+1) = w(e) + 1 if pair e was accepted, less 5 if S(e) = 1;
+- g(e+1) = 1 if S(e) = 1, else the smaller of g(e) + 1 and I;
+- S(e+1) = 1 when w(e+1) >= 5 and g(e+1) = I.
+
+Iterations therefore start at most once every I cycles, back to back while pairs wait.
 
 Pattern check
 -------------
@@ -95,8 +107,8 @@ constant           value  meaning
 
 The plan budgeted 245 steps. The delay line needs 180 steps rather than 175 for the trace-back's
 bits to reach array B in time. The back-end notes give the budget as built, with the margin of
-each stage. At the full rate
-the latency is 257 x 2.4 + 2, about 619 cycles. Bits
+each stage. At the full rate of NPAIR = 2 the latency is 257 x 4 + 2, about 1,030 cycles, within
+the specification's 1,280 cycles at 2 pairs (619 cycles at NPAIR = 4). Bits
 0 to L-1 of the stream after a reset need pairs L to 2L-1; the last L bits of a stream stay inside
 until more pairs arrive. While ``dec_valid`` is low, ``dec_bit``, ``dec_rel`` and ``dec_frame``
 are 0.

@@ -60,7 +60,7 @@ The model needs Python 3 with numpy, and the tests need pytest. From the top of 
    python3 -m pytest tests/model -q
    python3 tests/gen_cases.py
 
-The first command runs every model test in about 20 s. The second rewrites the cases in
+The first command runs every model test in about a minute. The second rewrites the cases in
 ``tests/cases`` in about 3 s. ``--out DIR`` writes them elsewhere, and case names limit the run.
 
 Tests
@@ -165,11 +165,11 @@ Case list
 case       rate  pairs  bits   Eb/N0    frame marks       errors  content
 =========  ====  =====  =====  =======  ================  ======  ===============================
 clean12    1/2   2000   1868   none     pair 0            0       noiseless
-r12        1/2   3000   2868   2.0 dB   every 24 pairs    21      noisy
-r23        2/3   3000   2868   2.25 dB  every 48 pairs    34      noisy
-r34        3/4   3000   2868   3.5 dB   every 72 pairs    27      noisy
-r56        5/6   3000   2868   3.5 dB   every 120 pairs   37      noisy
-r78        7/8   3000   2868   3.75 dB  every 168 pairs   32      noisy
+r12        1/2   11000  10868  2.0 dB   every 24 pairs    115     noisy
+r23        2/3   11000  10868  2.25 dB  every 48 pairs    99      noisy
+r34        3/4   11000  10868  3.0 dB   every 72 pairs    21      noisy
+r56        5/6   11000  10868  3.5 dB   every 120 pairs   158     noisy
+r78        7/8   11000  10868  3.75 dB  every 168 pairs   115     noisy
 work       7/8   12500  12368  4.0 dB   every 49 pairs    54      workload stream
 frames     3/4   3000   2868   4.0 dB   see below         0       pattern restarts, 5 bad flags
 corrupt    1/2   1500   1368   3.0 dB   every 24 pairs    0       40 extra erasures

@@ -32,8 +32,10 @@ outline                                2:1, long side west to east, 46 % startin
 layers                                 M1 pins and rails, signals M2 to M7, nothing on M8 or M9
 Vt mix                                 LVT free, SLVT at most 28 % of instances
 static IR drop                         2.5 % per rail, each SRAM taken as 3 mW
-latency                                constant, at most 320 steps and 640 ``clk`` cycles
-throughput                             one bit per 2 cycles sustained (see Throughput)
+latency                                constant, at most 320 steps (1,280 ``clk`` cycles at
+                                       NPAIR = 2, 640 at NPAIR = 4)
+throughput                             one bit per 8/NPAIR cycles sustained, 4 at NPAIR = 2
+                                       (see Throughput)
 =====================================  ==============================================
 
 Arithmetic
@@ -160,14 +162,17 @@ Throughput
 Each ACS array computes one trellis step per butterfly per cycle. Every butterfly of step t+5
 depends on every butterfly of step t, and each of the four steps between adds one registered
 cycle, so an iteration of five steps takes at least 32/NPAIR + 4 cycles. The in-place order
-reaches that bound: 12 cycles at NPAIR = 4 and 20 at NPAIR = 2. The decoder's rate is therefore
-5 pairs in 12 cycles (2.4 cycles a bit, 333 Mb/s) at NPAIR = 4, and 5 pairs in 20 cycles at
-NPAIR = 2. One bit every 2 cycles would need NPAIR = 8, outside the accepted range of 2 to 4, so
-that target stays open with this bound as its reason.
+reaches that bound: 12 cycles at NPAIR = 4 and 20 at NPAIR = 2.
 
-The symbol source sends at most 5 pairs in any 12 consecutive cycles (20 at NPAIR = 2). The stream
-has no back-pressure. A pair beyond the rate is dropped and counted (see the interface
-specification, Overrun).
+The block is built at NPAIR = 2, the size nearest the estimate of about 50,000 instances (49,386
+cells at first synthesis, against 56,314 at NPAIR = 4). Its rate is 5 pairs in 20 cycles, one bit
+every 4 cycles (200 Mb/s), which is the target at 2 pairs. NPAIR is set in ``sova_pkg`` and stays
+buildable at 4, where the rate would be 5 pairs in 12 cycles (2.4 cycles a bit) against that
+size's target of 2, since one bit every 2 cycles would need NPAIR = 8.
+
+The stream has no back-pressure. The source keeps to the decoder's rate with a burst allowance of
+2 pairs, and a pair that finds the input buffer full is dropped and counted (see the interface
+specification, Symbol input and Overrun).
 
 Units
 =====
@@ -227,8 +232,8 @@ Latency
 -------
 
 Bit k leaves a fixed number of cycles after pair k+L has been accepted, so latency is constant in
-steps. It is constant in cycles when pairs arrive at the full rate. The budget, in steps, at 2.4
-cycles a step:
+steps. It is constant in cycles when pairs arrive at the full rate. The budget of the plan, in
+steps, at 2.4 cycles a step (NPAIR = 4):
 
 ======================================================  =====
 stage                                                   steps
@@ -244,6 +249,9 @@ sweep (24 cycles) and turn-round                        10
 output register                                         2
 total, against 320 steps and 640 cycles                 245 (590 cycles)
 ======================================================  =====
+
+As built, L = 257 steps (see the interface specification, Decoded output). At NPAIR = 2 a step
+takes 4 cycles at the full rate, so the latency is about 1,030 cycles against 1,280.
 
 The values that the RTL uses, ``LATENCY_STEPS`` (L) and ``RELEASE_CYCLES``, are in ``sova_pkg``
 and in the interface specification.

@@ -44,12 +44,16 @@ register                next value
 ``a_run``               ``a_start``' or age' < ITER
 ======================  =========================================================================
 
-ITER is 32/NPAIR + 4 (12 at NPAIR = 4). ``a_run`` is high for exactly ITER cycles from each
-``a_start``, and two frames run back to back when five pairs wait at the end of the first. When
-pair 5n+4 is accepted in cycle E and the previous frame started at least ITER cycles earlier,
-``a_start`` of iteration n is high in cycle E+1. A source that keeps 5 pairs in any 12 cycles
-always meets this, so at NPAIR = 4 the buffer then holds at most 5 pairs and nothing is dropped
-(unit testbench, 4,000 cycles at the source limit).
+ITER is 32/NPAIR + 4 (20 at NPAIR = 2, 12 at NPAIR = 4). ``a_run`` is high for exactly ITER
+cycles from each ``a_start``, and two frames run back to back when five pairs wait at the end of
+the first. When pair 5n+4 is accepted in cycle E and the previous frame started at least ITER
+cycles earlier, ``a_start`` of iteration n is high in cycle E+1.
+
+A write never lands in a half that a frame still has to take, because at most 10 pairs wait and
+``a_pairs`` is loaded by array A at the edge that ends the ``a_start`` cycle. A source within the
+burst contract of 5n/ITER + 2 pairs in any n cycles leaves at most 6 pairs waiting, so it never
+meets a full buffer. A full buffer lets the accepted stream run up to 4 pairs ahead of that
+bound, and the units further east are built for it (see Delay line and Latency as built).
 
 Pattern check
 -------------
@@ -174,17 +178,17 @@ counter as array A, so:
 - two starts are never closer than ITER cycles, and ``b_run`` is high for exactly ITER cycles from
   each start.
 
-A source within 5 pairs in any 12 cycles never brings two such pairs closer than 12 cycles, so
-``b_start`` follows its pair by exactly one cycle (unit testbench, 6,000 pairs). Only bursts beyond
-the source limit delay it.
+At the even full rate ``b_start`` follows its pair by exactly one cycle (unit testbench, 6,000
+pairs). Within the burst contract it follows by 1 to 6 cycles, and from a full input buffer by up
+to 35 cycles, because array B cannot start more often than every ITER cycles.
 
 Accesses at the full rate
 -------------------------
 
-Pairs alternate between the macros, so in 12 cycles at the full rate each macro gets at most 3 of
-the 5 writes and at most 3 of the 5 reads, 6 accesses in 12 cycles. Two writes to one macro are
+Pairs alternate between the macros, so in one iteration at the full rate each macro gets at most
+3 of the 5 writes and at most 3 of the 5 reads, 6 accesses in ITER cycles. Two writes to one macro are
 at least 2 cycles apart, because ``pair_acc`` is high at most once a cycle, so a read waits at
-most one cycle and the 5 reads of a fetch finish within 10 cycles, inside the 12 cycles between
+most one cycle and the 5 reads of a fetch finish within 10 cycles, inside the ITER cycles between
 starts. Nothing waits on the write side, so no pair is lost. Even with ``pair_acc`` in every
 cycle (10 pairs into an empty input buffer) each macro is free in every second cycle. The line
 holds 512 pairs, and at most DELAY_STEPS + 10 are live, which an assertion on the stored count
@@ -230,3 +234,10 @@ as array A does. With DELAY_STEPS = 180 the top-level testbench passes every run
 LATENCY_STEPS = 256 on. The overrun run is the one that sets this figure, and all other runs pass
 from 251. At 2.4 cycles a step 256 steps are 617 cycles including the release, within the
 640-cycle limit.
+
+At NPAIR = 2 the top-level testbench passes every run with L = 257, including the floods of the
+overrun run, and the latency at the full rate is 1,030 cycles against 1,280. At NPAIR = 4 the
+accept rule on buffer space breaks this margin: with the input buffer full, array A runs up to two
+iterations (24 cycles) behind the accepted pairs, and the overrun run of the top-level testbench,
+built with NPAIR = 4, stops on ``sova_pcu``'s check that the ML bits of an iteration arrive before
+its start. A 4-pair build needs a longer delay line or a smaller accept limit, and is not built.

@@ -9,6 +9,11 @@ builds it, and each run is chosen by ``+test=NAME``. The expected bits come from
 in ``tests/cases``, which ``tests/gen_cases.py`` writes from the bit-exact model. A short four-state
 simulation in Icarus checks that no control output is unknown after reset.
 
+The bench reads NPAIR, ``iter_cycles``, ``IN_BUFFER_PAIRS``, ``SOURCE_BURST``, ``LATENCY_STEPS`` and
+``RELEASE_CYCLES`` from ``sova_pkg``, so every pace, limit and figure follows the size that the
+block is built at. The block is built at NPAIR = 2, where an iteration takes I = 20 cycles and the
+full rate is one pair every 4 cycles. The figures below are those of NPAIR = 2.
+
 How the bench judges
 ====================
 
@@ -26,10 +31,12 @@ must be 0 in every cycle in which ``scan_mode`` is low.
 
 For every bit the bench finds the pair that was accepted R cycles before it. The distance in steps
 is printed as ``FIGURE latency_steps``, and it must be the same for every bit of every run. Where
-pair k and pair k + L both lie in one unbroken stretch at exactly 5 pairs in 12 cycles, the cycles
-from pair k to bit k count towards ``FIGURE latency_cycles``, which prints the largest. The
-workload run also prints ``FIGURE cycles_per_bit`` as the cycles from its first to its last bit
-divided by the bits between them.
+pair k and pair k + L both lie in one unbroken stretch at exactly the full rate (one pair every
+4 cycles), the cycles from pair k to bit k count towards ``FIGURE latency_cycles``, which prints
+the largest, 1,030 at present. The workload run prints ``FIGURE npair`` from the package and
+``FIGURE cycles_per_bit`` as the cycles from bit 0 to bit m divided by m, where m is the largest
+multiple of 5 below the bits presented. Both counts are whole, so the figure is exact (4.000 at
+NPAIR = 2), and the run fails unless m bits take exactly m x I / 5 cycles.
 
 Counters
 --------
@@ -65,18 +72,64 @@ Clocks and inputs
 ``clk`` runs at ``+period_ns``. ``hclk`` runs at 2.502 ns with a start offset of 0.377 ns, so its
 phase against ``clk`` walks through a whole ``clk`` period every 625 cycles and the handshakes meet
 every alignment. One run repeats the reset trials with ``hclk`` at 7.37 ns, because a ratio near
-2 to 1 lets a fault in a held handshake value pass unseen. Inputs change in the middle of the cycle of their clock. The symbol driver keeps
-the source contract of at most 5 pairs in any 12 cycles in every run but the overrun run, and the
-bench fails if it ever breaks it. Whenever ``sym_valid`` is low the other ``sym_`` inputs carry
-random values.
+2 to 1 lets a fault in a held handshake value pass unseen. Inputs change in the middle of the
+cycle of their clock. Whenever ``sym_valid`` is low the other ``sym_`` inputs carry random values.
 
-A watchdog ends every run after 40 or 60 us of simulated time, and every wait for a status flag
-or for the output has its own limit.
+A watchdog ends every run after a number of ``clk`` cycles set for that run (30,000 to 360,000,
+about 1.5 times what the run needs), and every wait for a status flag or for the output has its
+own limit.
+
+Symbol source
+-------------
+
+The interface specification (section Symbol input) allows at most 5n/I + 2 pairs in any n
+consecutive cycles. The bench keeps, after every edge, the largest value of I x pairs - 5 x cycles
+over the windows that end there, and the source keeps to the contract while this stays within
+2 x I. The symbol driver has these paces:
+
+=============  ==============================================================================
+pace           pairs
+=============  ==============================================================================
+full           one every I / 5 cycles (every 4 cycles), exactly the rate
+burst          as fast as the contract allows for 30 cycles in every 40, so each stretch opens
+               with 3 pairs in 4 cycles
+random         each cycle with a chance of 7 in I (35 %), held back by the contract
+sparse         one every 5 cycles
+depuncturer    the pairs of a punctured case as a depuncturer sends them (below)
+over           6 pairs every I cycles, 1.2 times the rate
+surge          12 pairs in a row every 3 I cycles, below the average rate
+flood          one every cycle
+=============  ==============================================================================
+
+The first four and the depuncturer keep to the contract. A slot of the first four that would break
+it, after a change of pace, is skipped, while the depuncturer is never held back, and the bench
+fails if a pair of these paces breaks the contract. After a stretch at over, surge or flood the
+contract windows start again.
+
+The depuncturer model takes the code rate's pattern of P pairs with T transmitted bits. Channel
+bits arrive evenly at T bits every P x I / 5 cycles, with a random phase against ``clk``, and
+each pair is sent at the first edge at or after the arrival of its last transmitted bit. The
+bench prints, for each rate, the largest excess over the rate and the most pairs waiting in the
+input buffer. In the run at NPAIR = 2 the excess is 0.75 pairs at rate 1/2, 1.25 at 2/3, 3/4
+and 5/6 and 1.50 at 7/8, within the 1.5 pairs that the interface specification gives, and no more
+than 5 pairs wait.
+
+Input buffer
+------------
+
+The bench runs the recurrence of the interface specification (section Overrun) on its own
+``sym_valid`` timing. It steps w, g and S once a cycle, resets them to 0, I and 0 with the core
+reset, and accepts the pair of edge e when w(e) < 10. Pairs that the decoder ignores before it
+opens do not enter the recurrence. An accepted pair gets the next number, and bit k is due R
+cycles after the predicted edge of pair k + L, so a pair that the core takes or drops against the
+prediction shifts every later bit and fails the run. A predicted drop at a pace that keeps to the
+contract fails the run, because the specification says that such a source never loses a pair.
 
 Runs
 ====
 
-All runs together take under 40 s. Every run starts with both resets. A stream after a core
+The twelve runs together take about 6 s of RTL simulation and 231,000 ``clk`` cycles in the
+longest run. Every run starts with both resets. A stream after a core
 reset is programmed again before its first pair, except in ``reset_core``, where the stream
 resumes at the first allowed edge and the defaults already give its rate 1/2 pattern.
 
@@ -88,25 +141,28 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
      - what it checks
      - covers
    * - ``workload``
-     - Case ``work``, 12,500 pairs at exactly 5 in 12 cycles with the 7/8 pattern programmed
-       first. Every bit, OVERRUNS at 0, a snapshot in flight every 500 bits and one at the end.
-       Prints cycles per bit and the latency in cycles.
-     - throughput, R1, R9; activity for power
+     - Case ``work``, 12,500 pairs at the full rate with the 7/8 pattern programmed first. Every
+       bit, OVERRUNS at 0, a snapshot in flight every 500 bits and one at the end. Prints NPAIR,
+       cycles per bit (4.000) and the latency in cycles (1,030).
+     - throughput, R1, R9, R15, R17; activity for power
    * - ``rates``
-     - Cases ``clean12``, ``r12``, ``r23``, ``r34``, ``r56`` and ``r78``, 1,400 pairs each, each
-       after a core reset with its own pattern, in chunks of full rate, bursts of 5, random legal
-       timing and one pair in 3. ``clean12`` runs with a PERIOD of 0 and only position 0 of the
-       masks set, so that any period other than 1 would flag its pairs.
-     - every code rate, pattern check
+     - Six cases, each after a core reset with its own pattern. ``clean12`` first, 2,000 pairs at
+       mixed pace with a PERIOD of 0 and only position 0 of the masks set, so that any period
+       other than 1 would flag its pairs. Then ``r12``, ``r23``, ``r34``, ``r56`` and ``r78``:
+       10,000 pairs from the depuncturer at the full average rate, then 1,000 pairs in chunks of
+       200 at full, burst, random, sparse and full pace. Every bit, OVERRUNS at 0.
+     - every code rate at the full rate, R14, pattern check
    * - ``lowrate``
-     - Case ``r56``. A gap of 40 to 190 cycles after each of 160 pairs in a row from pair 250,
-       which meets every alignment of iterations and of the halves of the segment buffer. Then a
-       stall of 3,000 cycles with an exact snapshot in it, and bursts and short gaps.
+     - Case ``r56``. A gap of 40 to 189 cycles after each of 160 pairs in a row from pair 250,
+       which meets every alignment of iterations, of the 20 cycles of an iteration and of the
+       halves of the segment buffer. Then a stall of 3,000 cycles with an exact snapshot in it,
+       and bursts and short gaps.
      - R11, gaps and a long stall
    * - ``overrun``
-     - A noise-free code word from the bench at 6 pairs in 12 cycles, once in mid-stream and once
-       from the first pair after a core reset (see Overrun below).
-     - R1
+     - A noise-free code word from the bench above the contract, at flood, surge, over and in
+       bursts of 16, once in mid-stream and once from the first pair after a core reset. Every
+       drop predicted, OVERRUNS equal to the drops (see Overrun below).
+     - R1, R14
    * - ``ambiguous``
      - Two code words from the bench that differ only in erased bits, 1,500 pairs at the full rate
        and, after a core reset, 1,200 pairs at mixed pace (see Two code words below).
@@ -161,24 +217,26 @@ resumes at the first allowed edge and the defaults already give its rate 1/2 pat
 Overrun
 -------
 
-The interface specification (section Overrun) accepts a pair only while fewer than 5 pairs have
-been accepted in the 11 cycles before it, so the bench predicts every drop from its own
-``sym_valid`` timing. Each accepted pair is numbered as in any other run, and bit k must follow the
-predicted pair k + L by exactly R cycles. OVERRUNS must equal the pairs sent minus the pairs
-accepted, and every stream must drop at least one pair.
+The bench predicts every drop with the recurrence (see Input buffer above). OVERRUNS must equal
+the pairs sent minus the pairs accepted, each stretch above the contract must drop at least one
+pair, and every accepted pair is numbered and timed as in any other run.
 
-Without the model in the bench, the decode of a stream with pairs taken out cannot be predicted.
-The overrun run therefore encodes random bits itself and sends the code word without noise, at
-soft values 0 and 15. The input is held at 0 from 10 pairs before the overrun stretch to its end,
-so every pair that can be dropped is a 00 pair of the all-zero state, and the accepted pairs still
-form a code word. The model decodes such a code word to its input bits with reliability 63, and so
-the bench expects the input bit of the accepted pair k.
+Without the model in the bench, the decode of a noisy stream with pairs taken out cannot be
+predicted. The overrun run therefore encodes random bits itself and sends the code word without
+noise, at soft values 0 and 15. The bench knows at each edge whether the pair will be accepted.
+An accepted pair carries the next code word pair, and a dropped one carries random values and
+leaves the encoder as it is. The accepted pairs then form a code word, which the model decodes to
+its input bits with reliability 63 and no channel error (``test_decoder.py`` checks this on three
+random words), so the bench expects the input bit of accepted pair k. A dropped pair that the core
+took would spoil the decode.
 
-The first stream has a random frame flag on one pair in eight. Four hundred pairs go at the
-contract rate, 1,200 pairs at 6 in 12 cycles, then a gap of 36 cycles, and 600 pairs at the
-contract rate. The second stream follows a core reset and has no frame flag. It starts with 240
-pairs at 6 in 12 cycles, so pairs are dropped before any bit leaves and only the overruns open the
-monitor's clock gate, and then 600 pairs follow at the contract rate.
+The first stream has a random frame flag on one pair in eight. It sends 400 pairs at the full rate,
+150 at flood, 480 at surge, 600 at over, and 60 bursts of 16 pairs with gaps of 40 to 99 cycles,
+which meet the 20 cycles of an iteration at every phase and the trace-back blocks at many. After a gap of 60 cycles
+600 pairs follow at the full rate. It drops 105, 18, 97 and 70 pairs in the four stretches. The
+second stream follows a core reset and has no frame flag. It starts with 60 pairs at flood and
+240 at over, so pairs are dropped before any bit leaves and only the overruns open the monitor's
+clock gate, and 600 pairs follow at the full rate. It drops 35 and 41 pairs.
 
 Two code words
 --------------
@@ -235,8 +293,8 @@ cell and the two SRAM macros stay as instances of small behavioural models. The 
 ``tests/xcheck`` holds every input at a defined value, asserts both resets, and from the fourth
 ``clk`` edge after their release checks ``dec_valid``, ``dec_bit``, ``dec_rel``, ``dec_frame``,
 ``scan_out``, ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` for X or Z in every cycle. It
-reads every register, sends 330 pairs at 5 in 12 cycles so that bits released from the SRAMs are
-checked too, takes a snapshot and reads every register again. The script then runs the same bench
+reads every register, sends 330 pairs, one every 4 cycles, which keeps to the contract at NPAIR 2
+and 4, so that bits released from the SRAMs are checked too, takes a snapshot and reads every register again. The script then runs the same bench
 with ``rst_n`` never asserted, which must fail, and it exits non-zero unless the first run passes
 and the second fails.
 
@@ -259,6 +317,11 @@ Where the interface specification leaves a choice, the bench takes the reading b
   counters. A configuration that the core received but had not applied when ``rst_n`` came is not
   specified, so the 7/8 pattern is accepted there as well.
 - ``ahb_haddr[11:6]`` is decoded in full, so every address from 0x024 to 0xFFC reads 0.
+- Pairs that the decoder ignores before it opens do not count towards the source contract, and
+  after a stretch that breaks the contract its windows start again. A source that keeps to the
+  contract from the core reset on never has more than 6 pairs waiting, which the unit bench of
+  ``sova_in`` checks in every cycle.
+- A depunctured pair whose last bit arrives between two edges is sent at the later one.
 - RATE may read back a written PERIOD of 0 as 0 or as 1.
 - With ``scan_mode`` high and ``scan_en`` low the core runs as in ``func``, except that ``rst_n``
   acts as the internal reset. ``dec_valid`` must then be low from the cycle after edge F + 1, and
@@ -276,7 +339,7 @@ first edges while the rest of the state is random. The checks of ``sova_in``, ``
 high, through a flag that starts at 0 and serves the checks alone. After that edge they judge as
 before. Without the flag, the three checks below fired in the first nanosecond of a run from some
 random starts. Each was seen to fire after the reset once a local edit, never committed, gave it a
-bad state:
+bad state. The runs were repeated at NPAIR = 2, with the state of every flop zero and random:
 
 .. list-table::
    :header-rows: 1
@@ -285,15 +348,15 @@ bad state:
    * - check
      - local edit and run
      - seen
-   * - ``sova_in``, a pair finds the input buffer full
-     - array A never starts, ``workload``
-     - fires at 101 ns, from a zero and from a random start
+   * - ``sova_in``, more than 10 pairs waiting
+     - a pair is accepted even when 10 wait, ``overrun``
+     - fires at 2,081 ns, in the first flood, from a zero and from a random start
    * - ``sova_dly``, array B 256 or more pairs behind
-     - array B never starts, ``sova_dly`` alone with pairs at 5 in 12 cycles
-     - fires at 1,316 ns, from a zero and from a random start
+     - array B never starts, ``sova_dly`` alone with a source at the contract
+     - fires at 2,178 ns, from a zero and from a random start
    * - ``sova_pcu``, two stages finish a row in one cycle
      - stage 0's finish also drives stage 4's, ``workload``
-     - fires at 637 ns, from a zero and from a random start
+     - fires at 1,014 ns, from a zero and from a random start
 
 The checks of ``sova_tbu``, ``sova_rmu`` and ``sova_pcu_queue`` still judge from the first edge.
 From some random starts ``sova_tbu`` reports a row address of 127 and ``sova_rmu`` an unreleased
@@ -303,12 +366,13 @@ Mutants
 =======
 
 signoff draws 30 mutants over the RTL and 20 more in control logic, and a mutant is caught when
-one run fails or hangs. The run on commit bec1ebc catches 28 of 30 over all modules and 17 of 20 in
-control logic, against bars of 26 and 14. The ambiguous run catches a bit of array A's best-state
-tree stuck at 1 (signoff's mutant 12), and the scan-mode part of ``reset_core`` catches the
-synchronizer bypass held in reset (mutant 21). The survivors below were studied one by one. None
-of them changes what the ports show within the specification and the macro models, so they have
-no test.
+one run fails or hangs. The run at NPAIR = 2 catches 28 of 30 over all modules and 18 of 20 in
+control logic, against bars of 26 and 14, with 94.2 % of lines and 93.2 % of branches covered.
+The ambiguous run catches a bit of array A's best-state tree stuck at 1 (signoff's mutant 12), and
+the scan-mode part of ``reset_core`` catches the synchronizer bypass held in reset (mutant 21).
+The survivors below were studied one by one. None of them changes what the ports show within the
+specification and the macro models, so they have no test. The probes were a copy of the bench,
+never committed, that read the named signals in all 12 runs.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +385,11 @@ no test.
      - ``sova_dly``, ``capture`` stuck at 1, so the pair register reloads a slot in every cycle
      - In the macro model that the bench and signoff use, the read data holds until the next
        read, and every read also moves ``capture_slot`` and ``capture_macro``. The extra loads
-       write the value that the slot already holds. A probe over the 12 runs found the slot equal
-       to the macro output in every cycle outside a capture. A macro that drives the old word on
-       a write, as the kit's behavioural model does, would let this mutant corrupt array B's
-       pairs.
+       write the value that the slot already holds. A probe found the slot equal to the macro
+       output in every cycle outside a capture, except 24 cycles in ``reset_core``. There a core
+       reset had cut a fetch between its read and its capture, and the next fetch loads the slot
+       before array B starts. A macro that drives the old word on a write, as the kit's
+       behavioural model does, would let this mutant corrupt array B's pairs.
    * - 28
      - ``sova_csr``, the settle count runs 4, 2, 0 instead of 4, 3, 2, 1, 0
      - The count holds the configuration and snapshot handshakes after ``ahb_hresetn`` until the
@@ -335,31 +400,25 @@ no test.
        0.94 ns, far from the specified 2.5 ns.
    * - 93
      - ``sova_pcu``, ``early_begin`` without ``!sweep_active``
-     - A sweep start lowers ``rows_ahead`` by 8, and during the sweep both banks are read in every
-       issue cycle but the last, so the count can rise by one or two before the sweep ends. The
-       term matters only if a sweep starts with 7 or more spare rows in the even bank, but a sweep
-       starts as soon as its rows and its frame are in. A probe over the 12 runs saw no spare row
-       at any start.
+     - The mutant acts only in a sweep cycle in which the next segment lacks nothing but its last
+       odd row. A sweep takes 24 cycles, while array B needs at least 64 cycles for the 16 steps
+       of a segment at NPAIR = 2, so the next segment is never that far ahead. A probe found no
+       such cycle. At NPAIR = 2 the frame, not the row, is the last condition of every sweep, so
+       ``early_begin`` itself is never true, and coverage lists its two branches in ``sova_pcu``
+       as unreached.
    * - 102
      - ``sova_reu``, ``row_write`` reset to 1
      - One survivor write goes out in the first cycle after the reset, while array A's fresh flag
-       is still high. The reset leaves array A at phase 0, whose row is 3, and the trace-back's
-       write pointer at bank 0 and slot 0. Iteration 0 writes that row again before any
-       trace-back reads it.
-   * - 105
-     - ``sova_pcu``, ``early_begin`` without ``rows_ahead[1] == -1``
-     - The term only matters in a cycle where a sweep can start for another reason while an odd
-       row finishes. While no sweep runs, rows are written in the order they finish, so when the
-       even bank completes, the odd bank still lacks row a+45, whose write is the early start
-       itself. The other last condition is the frame, which is complete in the cycle after
-       ``b_start``, and array B finishes rows 2, 5, 10, 11 and 12 cycles after ``b_start`` in
-       every frame, never in the cycle after it. A probe over the 12 runs found no such cycle.
+       is still high. The reset leaves array A at phase 0 and the trace-back's write pointer at
+       bank 0 and slot 0, so the write lands in a row of slot 0, and iteration 0 writes every row
+       of that slot again before any trace-back reads it.
 
 Not covered
 ===========
 
 - Counter saturation at 0xFFFFFFFF needs 4 x 10^9 events and is not simulated.
-- NPAIR = 2 is not built. The bench uses the NPAIR = 4 contract of 5 pairs in 12 cycles.
+- NPAIR = 4 is not built, and the top-level runs are judged at NPAIR = 2 only. The unit benches
+  of the input unit and the delay line run at both sizes.
 - The metastable outcome of the reset synchronizer is emulated, not simulated.
 - Scan shift is left to its own script. The bench holds ``scan_en`` low, and raises
   ``scan_mode`` only at the end of ``reset_core``.

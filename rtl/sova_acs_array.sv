@@ -1,6 +1,6 @@
 // In-place ACS array: five stages of NPAIR butterflies in a ring, one iteration of five steps per frame.
 module sova_acs_array #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic                        clk,
   input  logic                        rst,

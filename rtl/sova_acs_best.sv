@@ -1,6 +1,6 @@
 // Running minimum of the last stage's metrics, giving the best end state of each iteration.
 module sova_acs_best #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic                          clk,
   input  logic                          rst,

@@ -1,6 +1,6 @@
 // Switch-and-delay network that carries one stage's outputs to the next stage's inputs.
 module sova_acs_link #(
-  parameter int NPAIR = 4,
+  parameter int NPAIR = sova_pkg::NPAIR,
   parameter int STAGE = 0,            // producing stage, the consumer is STAGE + 1 modulo 5
   parameter int WIDTH = 10
 ) (

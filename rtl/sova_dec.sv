@@ -1,6 +1,6 @@
 // Soft-output Viterbi decoder, K = 7, generators 171 and 133, top level.
 module sova_dec #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic        clk,
   input  logic        rst_n,

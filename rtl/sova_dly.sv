@@ -1,6 +1,6 @@
 // Delay line of the accepted pairs and the frames of array B.
 module sova_dly #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,6 +1,6 @@
 // Symbol input: port flops, input buffer, array A frames and the puncture pattern check.
 module sova_in #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -50,33 +50,13 @@ module sova_in #(
   end
 
   // ACCEPT OR DROP
-  // A pair is taken only while fewer than 5 pairs were taken in the previous ITER - 1 cycles. The
-  // taken stream then never runs faster than array A, so no later stage falls behind its budget.
-  localparam int WINDOW = ITER - 1;
-  logic [3:0]        count;                      // pairs waiting for array A
-  logic [WINDOW-1:0] taken;                      // bit i: a pair was taken i + 1 cycles ago
-  logic [4:0]        taken_recent;               // pairs taken in the last WINDOW - 1 cycles
-  logic              room;
+  // A pair is accepted while fewer than BUFFER pairs wait for array A, and dropped otherwise.
+  // count is the number that waits before this edge; five of them leave at each a_start. A
+  // source within the burst contract never finds the buffer full.
+  logic [3:0] count;                             // pairs waiting for array A
 
-  always_comb begin
-    taken_recent = '0;
-    for (int i = 0; i < WINDOW - 1; i++) begin
-      taken_recent = taken_recent + 5'(taken[i]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      taken <= '0;
-      room <= 1'b1;
-    end else begin
-      taken <= {taken[WINDOW-2:0], pair_acc};
-      room <= (taken_recent + 5'(pair_acc)) < 5'(HALF);
-    end
-  end
-
-  assign pair_acc = valid_q & room;
-  assign ovr = valid_q & ~room;
+  assign pair_acc = valid_q & (count < 4'(BUFFER));
+  assign ovr = valid_q & (count >= 4'(BUFFER));
   assign pair_data = data_q;
 
   // INPUT BUFFER
@@ -215,8 +195,6 @@ module sova_in #(
 
   always_ff @(posedge clk) begin
     if (reset_seen) begin
-      assert (!(pair_acc && count >= 4'(BUFFER)))
-        else $error("sova_in: a pair taken at the rate found the input buffer full");
     end
     if (reset_seen && !rst) begin
       assert (count <= 4'(BUFFER)) else $error("sova_in: %0d pairs waiting", count);

@@ -1,6 +1,6 @@
 // Path-compare unit: competitor banks, ML metric differences and backward sweeps of 16-step segments.
 module sova_pcu #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic                  clk,
   input  logic                  rst,

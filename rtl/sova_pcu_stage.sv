@@ -1,6 +1,6 @@
 // Decision row and ML metric difference of one array-B stage.
 module sova_pcu_stage #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic                clk,
   input  logic                rst,

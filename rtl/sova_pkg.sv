@@ -1,6 +1,11 @@
 // Constants shared by the sova_dec units.
 package sova_pkg;
 
+  // SIZE
+  // ACS pairs a stage: 2 or 4. The one place where the size is set; the units, the bench, the
+  // reference model's timing and the flow read it from here.
+  localparam int NPAIR = 2;
+
   // PAIR AND STREAM
   localparam int PAIR_W = 11;                    // {frame, erase1, erase0, soft1[3:0], soft0[3:0]}
   localparam int STEPS_PER_ITER = 5;
@@ -24,7 +29,11 @@ package sova_pkg;
   localparam int WINDOW = 32;
 
   // INPUT BUFFER
+  // A pair is accepted while fewer than IN_BUFFER_PAIRS wait for array A. The source contract
+  // allows SOURCE_BURST pairs beyond the average rate in any window (interface specification,
+  // Symbol input).
   localparam int IN_BUFFER_PAIRS = 10;
+  localparam int SOURCE_BURST = 2;
 
   // LATENCY
   localparam int DELAY_STEPS = 180;              // delay line, in steps

@@ -1,6 +1,6 @@
 // Register exchange beside the ACS network, giving each end state its five-step partial path.
 module sova_reu #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic                               clk,
   input  logic                               rst,

@@ -1,6 +1,6 @@
 // Segment buffer and release of the soft bits at a fixed latency in steps.
 module sova_rmu #(
-  parameter int NPAIR = 4,
+  parameter int NPAIR = sova_pkg::NPAIR,
   parameter int LATENCY = sova_pkg::LATENCY_STEPS
 ) (
   input  logic        clk,

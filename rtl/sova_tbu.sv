@@ -1,6 +1,6 @@
 // Survivor banks, trace-back blocks and the ML bit stream.
 module sova_tbu #(
-  parameter int NPAIR = 4
+  parameter int NPAIR = sova_pkg::NPAIR
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -23,7 +23,7 @@ CASES_DIR = Path(__file__).resolve().parent / "cases"
 NOISY = {
     "r12": ("1/2", 2.0),
     "r23": ("2/3", 2.25),
-    "r34": ("3/4", 3.5),
+    "r34": ("3/4", 3.0),
     "r56": ("5/6", 3.5),
     "r78": ("7/8", 3.75),
 }
@@ -60,8 +60,8 @@ def noisy(name):
     rate, ebn0 = NOISY[name]
     rng = np.random.default_rng(1000 + list(NOISY).index(name))
     pattern = PATTERNS[rate]
-    bits = rng.integers(0, 2, 3000)
-    stream = transmit(bits, pattern, marks_every(3000, 24 * pattern.period), ebn0, rng)
+    bits = rng.integers(0, 2, 11000)
+    stream = transmit(bits, pattern, marks_every(11000, 24 * pattern.period), ebn0, rng)
     return pattern, bits, stream, channel_errors(stream, bits)
 
 

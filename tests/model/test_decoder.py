@@ -35,6 +35,21 @@ def test_noiseless_stream_decodes_exactly(rate, state):
     assert np.array_equal(decoder.bits, bits[: len(decoder.bits)])
 
 
+# The testbench's overrun run expects exactly this of the accepted pairs it sends.
+@pytest.mark.parametrize("seed", [51, 52, 53])
+def test_saturated_code_word_decodes_with_full_reliability(seed):
+    rng = np.random.default_rng(seed)
+    pairs = int(rng.integers(1500, 3000))
+    bits = rng.integers(0, 2, pairs)
+    code = encode(bits)
+    stream = Stream(np.where(code, 15, 0).astype(np.uint8), np.zeros(code.shape, dtype=bool), rng.random(pairs) < 0.125)
+    decoder = Decoder(stream)
+    count = decoder.complete
+    assert np.array_equal(decoder.bits[:count], bits[:count])
+    assert np.all(decoder.rel[:count] == 63)
+    assert not decoder.errors[:count].any()
+
+
 # NOISY
 @pytest.mark.parametrize("rate, ebn0_db, limit", [("1/2", 4.0, 2), ("7/8", 4.0, 60)])
 def test_noisy_stream_differs_only_by_trace_depth(rate, ebn0_db, limit):

@@ -147,15 +147,14 @@ module sova_dec_xcheck_tb;
 
     read_all;
 
-    // pairs at 5 in 12 cycles, a frame mark every 50
-    for (cycle = 0; cycle < 12 * 66; cycle = cycle + 1) begin
+    // A pair every 4 cycles keeps to the source contract at NPAIR 2 and 4. A frame mark every 50.
+    for (cycle = 0; cycle < 4 * 330; cycle = cycle + 1) begin
       @(negedge clk);
-      sym_valid = (cycle % 12) == 0 || (cycle % 12) == 2 || (cycle % 12) == 5 || (cycle % 12) == 7
-                  || (cycle % 12) == 10;
+      sym_valid = (cycle % 4) == 0;
       lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
       sym_soft0 = lfsr[3:0];
       sym_soft1 = lfsr[7:4];
-      sym_frame = (cycle % 120) == 0;
+      sym_frame = (cycle % 200) == 0;
     end
     @(negedge clk);
     sym_valid = 1'b0;

@@ -1,9 +1,12 @@
 // Unit testbench of the delay line and the frames of array B.
 `timescale 1ns / 1ps
-module sova_dly_tb;
+module sova_dly_tb #(
+  parameter int NPAIR = sova_pkg::NPAIR
+);
 
-  localparam int NPAIR = 4;
-  localparam int ITER = 32 / NPAIR + 4;
+  localparam int ITER = sova_pkg::iter_cycles(NPAIR);
+  localparam int BUFFER = sova_pkg::IN_BUFFER_PAIRS;
+  localparam int BURST = sova_pkg::SOURCE_BURST;
   localparam int DELAY = sova_pkg::DELAY_STEPS;
   localparam int PAIRS = 6000;
 
@@ -30,7 +33,7 @@ module sova_dly_tb;
 
   int unsigned random_state = 32'h51ed2701;
   int seed = 1;
-  int mode = 1;                                  // 1 at the rate, 2 bursts of ten after a full buffer's wait
+  int mode = 1;                                  // 1 within the source contract, 2 what the input buffer takes from a flood, 3 evenly at the rate
 
   function automatic int unsigned random32();
     random_state ^= random_state << 13;
@@ -50,8 +53,11 @@ module sova_dly_tb;
   int          errors = 0;
   int          wait_min = 1 << 30;
   int          wait_max = 0;
-  int          history [12];
-  int          burst = 0;
+  int          source_level = 0;                 // ITER x pairs - 5 x cycles, largest over the windows that end here
+  int          buffer_waiting = 0;               // input buffer by the recurrence of the interface specification
+  int          buffer_age = ITER;
+  bit          buffer_start = 1'b0;
+  bit          buffer_took = 1'b0;
   int          newest;
   int          waited;
 
@@ -62,26 +68,29 @@ module sova_dly_tb;
     errors++;
   endtask
 
+  // Mode 2 floods the input buffer in random stretches, so that the accepted pairs come as fast
+  // as array A can take them, with ten in a row after a wait.
   function automatic bit send_now();
-    int recent = 0;
-    for (int i = 1; i < 12; i++) begin
-      recent += history[i];
-    end
+    bit send;
     if (accepted >= PAIRS) begin
       return 1'b0;
     end
-    if (mode == 2) begin
-      if (burst > 0) begin
-        burst--;
-        return 1'b1;
+    case (mode)
+      2: begin
+        buffer_waiting += (buffer_took ? 1 : 0) - (buffer_start ? 5 : 0);
+        buffer_age = buffer_start ? 1 : (buffer_age < ITER ? buffer_age + 1 : ITER);
+        buffer_start = buffer_waiting >= 5 && buffer_age == ITER;
+        send = ((cycle / (4 * ITER)) % 3 != 2) && (random32() % 100 < 70);
+        buffer_took = send && buffer_waiting < BUFFER;
+        return buffer_took;
       end
-      if (random32() % 30 == 0) begin
-        burst = 9;
-        return 1'b1;
+      3: return (5 * cycle) % ITER < 5;
+      default: begin
+        send = (source_level > 0 ? source_level : 0) + ITER - 5 <= BURST * ITER && random32() % 100 < 60;
+        source_level = (source_level > 0 ? source_level : 0) + (send ? ITER : 0) - 5;
+        return send;
       end
-      return 1'b0;
-    end
-    return (recent < 5) && (random32() % 100 < 60);
+    endcase
   endfunction
 
   always @(negedge clk) begin
@@ -109,14 +118,9 @@ module sova_dly_tb;
     end
 
     // next pair
-    for (int i = 11; i > 0; i--) begin
-      history[i] = history[i - 1];
-    end
-    history[0] = 0;
     pair_acc = 1'b0;
     pair_data = 11'(random32());
     if (!rst && send_now()) begin
-      history[0] = 1;
       pair_acc = 1'b1;
       sent[accepted] = pair_data;
       accept_cycle[accepted] = cycle;
@@ -132,9 +136,6 @@ module sova_dly_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mode=%d", mode));
     random_state ^= seed;
-    for (int i = 0; i < 12; i++) begin
-      history[i] = 0;
-    end
     repeat (4) @(posedge clk);
     #0.1;
     rst = 1'b0;
@@ -142,7 +143,7 @@ module sova_dly_tb;
     repeat (400) @(posedge clk);
     $display("%0d pairs, %0d iterations of array B, b_start %0d to %0d cycles after its newest pair",
              accepted, iterations, wait_min, wait_max);
-    if (mode == 1 && (wait_min != 1 || wait_max != 1)) fail("array B does not start in the cycle after its pair");
+    if (mode == 3 && (wait_min != 1 || wait_max != 1)) fail("array B does not start in the cycle after its pair");
     if (iterations != (PAIRS - DELAY) / 5) fail($sformatf("%0d iterations, expected %0d", iterations, (PAIRS - DELAY) / 5));
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -1,9 +1,12 @@
 // Unit testbench of the symbol input: opening, overrun, array A frames and the pattern check.
 `timescale 1ns / 1ps
-module sova_in_tb;
+module sova_in_tb #(
+  parameter int NPAIR = sova_pkg::NPAIR
+);
 
-  localparam int NPAIR = 4;
-  localparam int ITER = 32 / NPAIR + 4;
+  localparam int ITER = sova_pkg::iter_cycles(NPAIR);
+  localparam int BUFFER = sova_pkg::IN_BUFFER_PAIRS;
+  localparam int BURST = sova_pkg::SOURCE_BURST;
 
   logic        clk = 1'b0;
   logic        rst = 1'b1;
@@ -79,15 +82,11 @@ module sova_in_tb;
   bit          model_applied;
   int          model_position;
   bit          model_mis;
-  bit          taken_history [32];                // pairs taken in the last cycles, newest first
 
   task automatic model_reset();
     waiting.delete();
     since_start = ITER;
     model_waiting = 0;
-    for (int i = 0; i < 32; i++) begin
-      taken_history[i] = 1'b0;
-    end
     model_check = 1'b1;
     model_period = 1;
     model_x = 7'h7f;
@@ -97,11 +96,16 @@ module sova_in_tb;
     model_applied = 1'b0;
     model_position = 0;
     model_mis = 1'b0;
+    source_level = 0;
+    contract_kept = 1'b1;
   endtask
 
   // STIMULUS
-  int          mode = 0;                         // 0 quiet, 1 at the rate, 2 every cycle, 3 six in twelve
-  int          history [12];
+  int          mode = 0;                         // 0 quiet, 1 within the contract, 2 every cycle, 3 over it, 4 surges
+  int          send_percent = 60;
+  int          source_level = 0;                 // ITER x pairs - 5 x cycles, largest over the windows that end here
+  bit          contract_kept = 1'b1;             // every pair since the reset kept to the contract
+  int          waiting_peak = 0;                 // most pairs waiting while it did
   int          tag = 0;
   int          pattern_errors_percent = 0;
   int          frame_spacing = 21;
@@ -128,14 +132,6 @@ module sova_in_tb;
     errors++;
   endtask
 
-  function automatic int taken_recent();
-    int sum = 0;
-    for (int i = 0; i < ITER - 1; i++) begin
-      sum += int'(taken_history[i]);
-    end
-    return sum;
-  endfunction
-
   task automatic check_cycle();
     bit valid;
     bit start;
@@ -145,8 +141,8 @@ module sova_in_tb;
     if (cfg_new_sampled) begin
       model_pending = 1'b1;
     end
-    start = (model_waiting >= 5) && (since_start >= ITER);
-    acc = valid && (taken_recent() < 5);
+    start = (model_waiting >= 5) && (since_start == ITER);
+    acc = valid && (model_waiting < BUFFER);
 
     if (pair_acc !== acc) fail($sformatf("pair_acc %0b, expected %0b", pair_acc, acc));
     if (ovr !== (valid & ~acc)) fail($sformatf("ovr %0b, expected %0b", ovr, valid & ~acc));
@@ -156,6 +152,12 @@ module sova_in_tb;
     if (synced !== model_synced) fail("synced");
     if (cfg_applied !== model_applied) fail("cfg_applied");
     if (acc && pair_data !== presented_pair) fail("pair_data");
+
+    // The interface specification bounds the wait of a source that keeps to the contract.
+    if (contract_kept) begin
+      waiting_peak = (model_waiting > waiting_peak) ? model_waiting : waiting_peak;
+      if (model_waiting > 4 + BURST) fail($sformatf("%0d pairs wait under the source contract", model_waiting));
+    end
 
     if (start) begin
       for (int i = 0; i < 5; i++) begin
@@ -205,23 +207,21 @@ module sova_in_tb;
     model_mis = expect_mis;
 
     model_waiting = model_waiting + (acc ? 1 : 0) - (start ? 5 : 0);
-    if (model_waiting > 10) fail("more than 10 pairs wait for array A");
-    for (int i = ITER - 2; i > 0; i--) begin
-      taken_history[i] = taken_history[i - 1];
-    end
-    taken_history[0] = acc;
-    since_start = start ? 1 : since_start + 1;
+    if (model_waiting > BUFFER) fail($sformatf("more than %0d pairs wait for array A", BUFFER));
+    since_start = start ? 1 : (since_start < ITER ? since_start + 1 : ITER);
   endtask
 
+  // Mode 1 keeps to the source contract of at most 5n/ITER + BURST pairs in any n cycles. Mode 3
+  // sends at twice the rate, and mode 4 sends BUFFER + BURST pairs back to back every three
+  // iterations, below the average rate.
   function automatic bit send_now();
-    int recent = 0;
-    for (int i = 0; i < 11; i++) begin
-      recent += history[i];
-    end
+    int level;
+    level = (source_level > 0 ? source_level : 0) + ITER - 5;
     case (mode)
-      1: return (recent < 5) && (random32() % 100 < 60);
+      1: return (level <= BURST * ITER) && (random32() % 100 < send_percent);
       2: return 1'b1;
-      3: return (recent < 6) && (random32() % 100 < 70);
+      3: return random32() % ITER < 10;
+      4: return cycle % (3 * ITER) < BUFFER + BURST;
       default: return 1'b0;
     endcase
   endfunction
@@ -231,10 +231,11 @@ module sova_in_tb;
     bit frame;
     int position;
     send = send_now();
-    for (int i = 11; i > 0; i--) begin
-      history[i] = history[i - 1];
+    source_level = (source_level > 0 ? source_level : 0) + (send ? ITER : 0) - 5;
+    if (send && source_level > BURST * ITER) begin
+      if (mode == 1) fail("the source broke the contract");
+      contract_kept = 1'b0;
     end
-    history[0] = send;
     sym_valid = send;
     frame = (stream_index % frame_spacing) == 0;
     position = frame ? 0 : stream_index % 7;
@@ -292,49 +293,59 @@ module sova_in_tb;
   int phase_accepted;
   int phase_mismatches;
 
+  // The buffer drains in the quiet cycles, and the contract counts again from their end.
+  task automatic quiet_run(input int new_mode, input int cycles);
+    mode = 0;
+    run(3 * ITER);
+    source_level = 0;
+    mode = new_mode;
+    phase_dropped = dropped;
+    phase_accepted = accepted;
+    run(cycles);
+  endtask
+
   initial begin
     int reference_tag;
     model_reset();
-    for (int i = 0; i < 12; i++) begin
-      history[i] = 0;
-    end
 
     // opening: a pair on every edge around the release, the first one taken is the one at the first edge with rst low
     mode = 2;
     run(6);
     reference_tag = tag - 1;
     rst = 1'b0;
-    run(2);
+    run(1);
     if (first_accepted_tag != reference_tag % 256) fail($sformatf("first pair %0d, expected %0d", first_accepted_tag, reference_tag % 256));
 
-    // flood from an empty buffer
-    phase_dropped = dropped;
-    run(300);
-    $display("flood: %0d accepted, %0d dropped, %0d frames", accepted, dropped - phase_dropped, starts);
-    if (dropped == phase_dropped) fail("no pair dropped in a flood");
-
-    // at the rate: nothing dropped
-    mode = 0;
-    run(40);
+    // within the contract from the reset on, as fast as it allows and then at random: nothing dropped
     mode = 1;
     phase_dropped = dropped;
     phase_accepted = accepted;
-    run(4000);
-    $display("at the rate: %0d accepted, %0d dropped", accepted - phase_accepted, dropped - phase_dropped);
-    if (dropped != phase_dropped) fail("pair dropped at the rate");
+    send_percent = 100;
+    run(2000);
+    send_percent = 60;
+    run(2000);
+    send_percent = 30;
+    run(1000);
+    send_percent = 60;
+    $display("within the contract: %0d accepted, %0d dropped, at most %0d waiting", accepted - phase_accepted,
+             dropped - phase_dropped, waiting_peak);
+    if (dropped != phase_dropped) fail("pair dropped within the contract");
+    if (!contract_kept) fail("the contract phase did not keep to the contract");
 
-    // six in twelve
-    phase_dropped = dropped;
-    phase_accepted = accepted;
-    mode = 3;
-    run(4000);
-    $display("six in twelve: %0d accepted, %0d dropped", accepted - phase_accepted, dropped - phase_dropped);
-    if (dropped == phase_dropped) fail("no pair dropped at six in twelve");
+    // flood, twice the rate and surges below the average rate: pairs dropped on a full buffer
+    quiet_run(2, 300);
+    $display("flood: %0d accepted, %0d dropped, %0d frames", accepted - phase_accepted, dropped - phase_dropped, starts);
+    if (dropped == phase_dropped) fail("no pair dropped in a flood");
+    quiet_run(3, 4000);
+    $display("twice the rate: %0d accepted, %0d dropped", accepted - phase_accepted, dropped - phase_dropped);
+    if (dropped == phase_dropped) fail("no pair dropped at twice the rate");
+    quiet_run(4, 3000);
+    $display("surges: %0d accepted, %0d dropped", accepted - phase_accepted, dropped - phase_dropped);
+    if (dropped == phase_dropped) fail("no pair dropped in surges");
 
     // pattern check with configurations that take effect at frame marks
-    mode = 1;
     pattern_errors_percent = 3;
-    run(1);
+    quiet_run(1, 1);
     new_config(1'b1, 3, 7'b0000101, 7'b0000011);
     run(700);
     new_config(1'b1, 7, 7'b1010001, 7'b0101111);
