@@ -78,27 +78,27 @@ sqrt(A\ :sub:`core` / 2), rounded up to the 0.27 um row, and its width twice tha
 the 0.054 um site. The die adds 1.08 um on every side (the flow's 1 um core margin rounded up to
 four rows), which holds the pins. The hook writes its figures to ``2_core_size.rpt``.
 
-The first netlist that reached placement (RTL 1b1ba82, NPAIR = 4) gives these figures:
+The outline was first derived at NPAIR = 4 (RTL 1b1ba82: 56,314 cells, core 213.840 x 106.920
+um). The block is built at NPAIR = 2, which leaves that core at about 42 %, so the outline was
+derived again from the NPAIR = 2 netlist at the RTL freeze:
 
 =====================================  ==============
 item                                   value
 =====================================  ==============
-cells after synthesis                  56,314
-flops (DFFHQNx1, plus one with reset)  8,125 (+1)
-cell area                              7,020.4 um2
-added by scan replacement              592.3 um2
+cells after synthesis                  49,746
+flops to scan                          7,518
+cell area                              6,166.7 um2
+added by scan replacement              548.1 um2
 macros (6 x 128x64, 2 x 256x32)        2,869.2 um2
-sum                                    10,481.9 um2
-core at 46 %                           22,786.7 um2
-core, rounded to rows and sites        213.840 x 106.920 um
+sum                                    9,584.0 um2
+core at 46 %                           20,834.8 um2
+core, rounded to rows and sites        204.714 x 102.330 um
 utilization of that core               45.8 %
-die                                    216.000 x 109.080 um
+die                                    206.874 x 104.490 um (21,616.3 um2)
 =====================================  ==============
 
-The flops match the plan's estimate of 8,000, but there are a third more cells than its 42,000
-and 7,613 um2 after scan against its 5,500 um2, so the core is 214 x 107 um rather than the
-planned 191 x 95 um. Of the flops, the path-compare unit holds 2,633, each ACS array about
-1,830 and the reliability unit 897.
+The path-compare unit does not shrink with NPAIR, so it holds a larger share of the block than
+at NPAIR = 4.
 
 The outline was set from this netlist and is held in ``SOVA_CORE_SIZE`` (``flow/config.mk``,
 width and height in um), so that the bump landings stay valid while the RTL changes. The hook
@@ -134,7 +134,10 @@ competitor C1          as above               MX           north-east corner
 - The delay macros face east into array B, each with 6 um in front of its pins.
 - C1 is mirrored about x, so that the address pins of both competitor banks sit towards the
   ``dec_`` pins between them.
-- Every macro that touches the core edge is flush with it. The macros are placed FIRM, so the
+- Every macro signal pin must lie on an M4 track. A macro whose pins miss the tracks is moved
+  down onto them (up at the south edge). At the NPAIR = 2 outline this moves C1 by 18 nm below
+  the north edge.
+- Every other macro that touches the core edge is flush with it. The macros are placed FIRM, so the
   flow's macro placer leaves them.
 
 Pins
@@ -282,8 +285,21 @@ Placement
 =========
 
 Global placement is timing-driven and routability-driven at the 1.25 ns clock from the first
-run, with a target density of 0.62. The placer's timing repair, the resizer at the end of
-placement and the detailed placer are ORFS's own. Hold is not repaired before the clock tree.
+run. The placer's timing repair, the resizer at the end of placement and the detailed placer are
+ORFS's own. Hold is not repaired before the clock tree.
+
+The target density is 0.48. Cells fill about 42 % of the rows that the macros and their halos
+leave, and at the earlier 0.62 the placer packed the path-compare unit into the east half and
+left the west fifth of the core and its north-west and south-west corners empty, which also
+crowded the routing over the packed regions. At 0.48 the units spread over the whole core in the
+data-flow order of the floorplan, with the input unit and array A in the west:
+
+==========================  ================  ================
+NPAIR = 2, after placement  density 0.62      density 0.48
+==========================  ================  ================
+worst setup slack, SS       +212.7 ps         +231.7 ps
+half-perimeter wire         133.3 mm          155.2 mm
+==========================  ================  ================
 
 Clock tree
 ==========

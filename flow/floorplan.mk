@@ -4,8 +4,8 @@
 export SOVA_UTILIZATION = 0.46
 export SOVA_ASPECT = 0.5
 export SOVA_MARGIN = 1.08
-# The outline was set from the first netlist that reached placement (RTL 1b1ba82).
-export SOVA_CORE_SIZE ?= 213.840 106.920
+# The outline was set from the NPAIR = 2 netlist at the RTL freeze.
+export SOVA_CORE_SIZE ?= 204.714 102.330
 export PRE_FLOORPLAN_TCL = $(SOVA_ROOT)/flow/core_size.tcl
 export FOOTPRINT_TCL = $(SOVA_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(SOVA_ROOT)/flow/scan_replace.tcl

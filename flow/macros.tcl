@@ -83,9 +83,29 @@ put_macro [lindex $competitors 0] [expr {$core_width - $bank_width}] 0 R0
 put_macro [lindex $competitors 1] [expr {$core_width - $bank_width}] [expr {$core_height - $bank_height}] MX
 
 # PIN ACCESS
-# Every macro signal pin must lie on an M4 track (see flow/pins.tcl).
+# Every macro signal pin must lie on an M4 track (see flow/pins.tcl). A macro whose
+# pins miss the tracks, as the mirrored bank under the north edge does when the core
+# height is no multiple of the pitch, moves down onto them, or up at the south edge.
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set tracks [$grid getGridY]
+set pitch [expr {round(0.048 * $micron)}]
+set first_track [lindex $tracks 0]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} break
+  }
+  set box [$iterm getBBox]
+  set miss [expr {((([$box yMin] + [$box yMax]) / 2 - $first_track) % $pitch + $pitch) % $pitch}]
+  if {$miss == 0} continue
+  lassign [$inst getOrigin] x y
+  set shift [expr {$y - $miss >= [$core yMin] ? -$miss : $pitch - $miss}]
+  $inst setPlacementStatus PLACED
+  $inst setOrigin $x [expr {$y + $shift}]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 24 "macro [$inst getName] moved by [expr {double($shift) / $micron}] um onto the M4 tracks"
+}
+
 set off_track 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

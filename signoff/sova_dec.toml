@@ -3,10 +3,11 @@ design = "design.json"
 
 [vars]
 variant = "main"                # the flow's FLOW_VARIANT
+stage = "6_final"               # database of files.odb; CI judges the die area on 3_place
 
 [files]
 synth = "build/flow/results/asap7/sova_dec/$variant/1_2_yosys.v"
-odb = "build/flow/results/asap7/sova_dec/$variant/6_final.odb"
+odb = "build/flow/results/asap7/sova_dec/$variant/$stage.odb"
 gds = "build/flow/results/asap7/sova_dec/$variant/6_final.gds"
 
 # MODES
