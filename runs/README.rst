@@ -101,6 +101,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router), 0 (deck)
      - 10,603 (46 %)
+   * - place_6f5a605
+     - 6f5a605
+     - global route
+     - +231.7 (placed), +131.8 (global route)
+     - 0
+     - 
+     - 0 (global route)
+     - 
+     - 9,531 (45 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -132,3 +141,7 @@ Area is the placed cell and macro area with the utilization of the core.
 
 The early grid DRC was also run on that floorplan with pdngen's own via arrays between M6 and M7,
 which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
+
+- ``place_6f5a605``: the NPAIR = 2 netlist on its own outline, placed at target densities of
+  0.62 and 0.48, and taken on at 0.48 through the clock tree and global routing. See
+  ``place_6f5a605.rst``.
