@@ -110,6 +110,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0 (global route)
      - 
      - 9,531 (45 %)
+   * - signoff_n2s
+     - 6f5a605
+     - GDS, whole sign-off
+     - +189.3 (sign-off)
+     - 0
+     - +0.04 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,859 (47 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -145,3 +154,7 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
 - ``place_6f5a605``: the NPAIR = 2 netlist on its own outline, placed at target densities of
   0.62 and 0.48, and taken on at 0.48 through the clock tree and global routing. See
   ``place_6f5a605.rst``.
+
+- ``signoff_n2s``: the NPAIR = 2 build of ``place_6f5a605`` taken to GDS and through the whole
+  sign-off. Every design check passes, and hold at FF has 0.04 ps to spare. See
+  ``signoff_n2s.rst``.
