@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 export TMPDIR ?= /tmp
 
-.PHONY: platform synth floorplan place cts route final early checks check-floorplan check-floorplan-test feeds check-feeds check-grid clean-flow
+.PHONY: platform synth floorplan place cts route eco final early checks check-floorplan check-floorplan-test feeds check-feeds check-grid clean-flow
 
 # TECHNOLOGY
 platform: $(PLATFORM_DIR)/.built
@@ -41,7 +41,8 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
 .PHONY: FORCE
@@ -62,7 +63,7 @@ $(STAMPS)/cts: $(STAMPS)/place FORCE
 $(STAMPS)/route: $(STAMPS)/cts FORCE
 	@$(STAMP) $@ $< flow/route.mk $(wildcard flow/route_*.tcl)
 
-$(STAMPS)/final: $(STAMPS)/route FORCE
+$(STAMPS)/final: $(STAMPS)/eco FORCE
 	@$(STAMP) $@ $< $(wildcard flow/final_*.tcl)
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth | platform
@@ -77,8 +78,10 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+# Routing stops at the filled database. The ECO stage (mk/eco.mk) reads it and writes
+# 5_route.odb, which the final stage takes as the routed block.
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
