@@ -1,0 +1,141 @@
+# ECO REPAIR AFTER ROUTING
+# Reads the routed database and the SPEF that the extraction session wrote from it,
+# repairs hold (and setup, where it misses its margin) at both corners, legalizes the new
+# and resized cells with every other cell locked, unroutes the nets whose pins changed or
+# moved, routes them again globally, and writes the database for flow/eco_route.tcl.
+# Where both margins hold already, it writes only the SDC and a file named "unchanged".
+set start [clock seconds]
+set work $::env(ECO_WORK)
+set output $::env(ECO_OUTPUT)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set_thread_count $::env(ECO_THREADS)
+file mkdir $work
+
+# LIBRARIES AND DESIGN
+source $::env(ECO_PLATFORM)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(ECO_PLATFORM)/setRC.tcl
+set_dont_use $::env(ECO_DONT_USE)
+
+# PARASITICS FROM THE ROUTED WIRES
+# The SPEF comes from the extraction session ahead of this one. The resizer estimates
+# the nets that it changes from placement, and the SPEF annotates every other net.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+set hold_ok 1
+set setup_ok 1
+foreach corner {slow fast} {
+  if {[worst_slack -corner $corner -min] < $hold_margin} { set hold_ok 0 }
+  if {[worst_slack -corner $corner -max] < $setup_margin} { set setup_ok 0 }
+}
+
+# NOTHING TO REPAIR
+if {$hold_ok && $setup_ok} {
+  puts "eco: hold is at least $hold_margin ps and setup at least $setup_margin ps at both corners,\
+        so the routed database is copied through unchanged"
+  close [open $work/unchanged w]
+  write_sdc -no_timestamp [file rootname $output].sdc
+  puts "eco repair done in [expr {[clock seconds] - $start}] s"
+  exit
+}
+
+# STATE AS ROUTED
+remove_fillers
+set masters [dict create]
+set connections [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set masters $name [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict lappend connections [$net getName] $name/[[$iterm getMTerm] getName]
+    }
+  }
+}
+
+# REPAIR
+global_route -start_incremental
+set margins [list -hold -hold_margin $hold_margin]
+if {!$setup_ok} {
+  lappend margins -setup -setup_margin $setup_margin -repair_tns 100
+}
+repair_timing {*}$margins -verbose
+
+set changed [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    dict set changed $name $inst
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+    incr resized
+  }
+}
+set kinds [dict create]
+dict for {name inst} $changed { dict incr kinds [[$inst getMaster] getName] }
+puts "eco repair: $added cells added, $resized resized ([join [lmap {master count} [lsort -stride 2 $kinds] {string cat $count " " $master}] {, }])"
+
+# LEGALIZE NEW AND RESIZED CELLS
+# Every other cell is locked while the placer runs, so that only the new and resized
+# cells move and the wires of their neighbours stay valid.
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]]} continue
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+check_placement -verbose
+
+# NETS TO REROUTE
+# A net is rerouted when its pins changed or moved.
+set reroute [dict create]
+foreach inst [dict values $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+  set name [$net getName]
+  if {![dict exists $connections $name] || [lsort [dict get $connections $name]] ne $pins} {
+    dict set reroute $name 1
+  }
+}
+
+proc unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+dict for {name flag} $reroute { unroute [$block findNet $name] }
+puts "eco reroute: [dict size $reroute] nets with changed or moved pins"
+
+# GLOBAL ROUTE OF THE CHANGED NETS
+# Every other net keeps its wires and its guides. The detailed route runs in a session
+# of its own (flow/eco_route.tcl).
+global_route -end_incremental -congestion_report_file $work/congestion.rpt
+
+# OUTPUT
+write_db $output
+write_sdc -no_timestamp [file rootname $output].sdc
+puts "eco repair done in [expr {[clock seconds] - $start}] s"

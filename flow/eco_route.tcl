@@ -1,0 +1,91 @@
+# ECO DETAILED ROUTE
+# Reads the repaired database of flow/eco.tcl, routes its unrouted nets in detail,
+# checks markers, routing and antennas, fills and connects the supplies.
+#
+# ECO_REROUTE=touched: every wire that the repair left stays, and the router routes the
+# unrouted nets on their new guides. The router leaves routed nets alone in its first
+# pass and may move them later to clear a marker, for which it keeps their guides. A
+# pin whose old wire ends in one tile while all its access points lie in the next stops
+# the router (DRT-1231) on a net that the repair did not touch: that net is unrouted as
+# well and the router starts again, at most five times.
+# ECO_REROUTE=all: every signal wire is destroyed and the router routes the whole block
+# on the guides of global routing, as the route stage does.
+set start [clock seconds]
+set work $::env(ECO_WORK)
+set mode $::env(ECO_REROUTE)
+set_thread_count $::env(ECO_THREADS)
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+proc unroute {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+set unrouted 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {$mode eq "all"} { unroute $net }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    if {[llength [$net getGuides]] == 0} { incr unguided }
+  }
+}
+puts "eco route ($mode): $unrouted nets to route"
+if {$unguided > 0} {
+  utl::error FLW 83 "$unguided nets to route have no guides"
+}
+
+set args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1 \
+            -output_drc $work/drc_$mode.rpt]
+proc route {args} {
+  global block mode
+  set restarts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$mode ne "touched"
+        || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]
+        || [incr restarts] > 5} {
+      error $message
+    }
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] \
+                 findITerm [string range $pin [expr {$slash + 1}] end]]
+    unroute [$iterm getNet]
+    puts "eco route: restart $restarts, [[$iterm getNet] getName] is unrouted for $pin"
+  }
+}
+route {*}$args
+
+# ANTENNAS, AS THE ROUTE STAGE REPAIRS THEM
+set rounds 0
+while {[check_antennas -report_file $work/antennas_$mode.rpt] > 0 && $rounds < 5} {
+  repair_antennas
+  route {*}$args
+  incr rounds
+}
+set antenna [check_antennas -report_file $work/antennas_$mode.rpt]
+
+set markers [detailed_route_num_drvs]
+puts "eco route ($mode): $markers markers, $antenna antenna violations, $rounds antenna rounds"
+if {$markers > 0} {
+  utl::error FLW 80 "detailed route ended with $markers markers, see $work/drc_$mode.rpt"
+}
+if {![design_is_routed]} {
+  utl::error FLW 81 "the design has unrouted nets after the ECO"
+}
+if {$antenna > 0} {
+  utl::error FLW 82 "$antenna antenna violations after the ECO, see $work/antennas_$mode.rpt"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(ECO_FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(ECO_OUTPUT)
+puts "eco route ($mode) done in [expr {[clock seconds] - $start}] s"
