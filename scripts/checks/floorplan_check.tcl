@@ -139,13 +139,15 @@ foreach inst $macros {
   judge "macros/channel/[$inst getName]" $free "pins $side[expr {$free ? ", 5 um clear" : ", blocked by $blocker"}]"
 }
 
+# A macro counts as flush within one M4 pitch at the south and north edges, since the
+# floorplan moves a macro whose pins miss the M4 tracks by less than a pitch.
 proc flush {inst sides} {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   set ok 1
   foreach side $sides {
     switch $side {
-      south { set ok [expr {$ok && abs($y0 - $::core_y0) < 0.01}] }
-      north { set ok [expr {$ok && abs($y1 - $::core_y1) < 0.01}] }
+      south { set ok [expr {$ok && abs($y0 - $::core_y0) < 0.048}] }
+      north { set ok [expr {$ok && abs($y1 - $::core_y1) < 0.048}] }
       east  { set ok [expr {$ok && abs($x1 - $::core_x1) < 0.01}] }
     }
   }
