@@ -389,6 +389,7 @@ view                   file                      made by
 layout                 ``sova_dec.gds``          copy of the flow's ``6_final.gds``
 abstract               ``sova_dec.lef``          ``write_abstract_lef -bloat_occupied_layers``
 timing model, slow     ``sova_dec_slow.lib``     ``write_timing_model`` at SS, 0.63 V, 100 C
+timing model, typical  ``sova_dec_typical.lib``  ``write_timing_model`` at TT, 0.7 V, 25 C
 timing model, fast     ``sova_dec_fast.lib``     ``write_timing_model`` at FF, 0.77 V, 0 C
 netlist                ``sova_dec.v``            ``write_verilog``, without taps, fill and decaps
 netlist with supplies  ``sova_dec_pg.v``         ``write_verilog -include_pwr_gnd``, every cell
@@ -406,11 +407,14 @@ and the file stands alone. Shift mode stays in ``constraints/shift.sdc``.
 Timing models
 -------------
 
-``scripts/views/corner.tcl`` runs once for each corner, in an openroad session of its own. With
-both corners loaded, the fast model takes the slow corner's clock-to-output, which hides hold
-misses at the top. Each session reads the corner's Liberty list from the flow's configuration
-(``SLOW_LIB_FILES`` or ``FAST_LIB_FILES``, LVT and SLVT with the fakeram views), so the models use
-exactly the Liberty that repair used. It then reads the SPEF and ``constraints/views.sdc``.
+``scripts/views/corner.tcl`` runs once for each of the three sign-off corners, in an openroad
+session of its own. With the slow and fast corners both loaded, the fast model takes the slow
+corner's clock-to-output, which hides hold misses at the top. Each session reads the corner's
+Liberty list from the flow's configuration (``SLOW_LIB_FILES`` or ``FAST_LIB_FILES``, LVT and SLVT
+with the fakeram views), so the models use exactly the Liberty that repair used. The flow has no
+typical list, so ``mk/views.mk`` makes ``TYPICAL_LIB_FILES`` in the same way from the platform's
+``TC_NLDM_LIB_FILES`` and the fakeram views. Each session then reads the SPEF and
+``constraints/views.sdc``.
 
 The views SDC is the functional mode (``scan_en`` and ``scan_mode`` held at 0) with
 ``timing_model`` set, so ``constraints/common.sdc`` leaves out ``set_driving_cell``.
@@ -440,10 +444,10 @@ Check
   ``*END``, a LEF, netlist or Liberty file without the end of its macro, module or library)
 - a Liberty file that OpenSTA cannot read
 - a ``sym_*``, ``dec_*`` or ``ahb_*`` port without setup and hold (inputs) or clock-to-output
-  (outputs) on its clock in either model, leaving out only the inputs that drive nothing and
+  (outputs) on its clock in any model, leaving out only the inputs that drive nothing and
   the outputs driven by a tie cell in the netlist
-- a ``dec_*`` clock-to-output in the fast model that is not at least 0.5 ps below the slow one
-  at every load
+- a ``dec_*`` clock-to-output that does not fall by more than 0.5 ps from the slow model to the
+  typical one and from the typical to the fast one, at every load
 - LEF signal pins or Liberty pins that differ from the netlist's ports in name or direction, and
   LEF supply pins that differ from the supply ports of the netlist with supplies
 
@@ -464,11 +468,11 @@ with ideal clocks, for example:
 
 .. code-block:: sh
 
-   make views FLOW_VARIANT=rf9cd392 VIEWS_PARASITICS=placement \
+   make -k views FLOW_VARIANT=rf9cd392 VIEWS_PARASITICS=placement \
         VIEWS_ODB=build/flow/results/asap7/sova_dec/rf9cd392/3_place.odb
 
-Such views test the scripts only and are never handed off. A placed run has no GDS, so
-``check-views`` fails on the missing layout there.
+Such views test the scripts only and are never handed off. A placed run has no GDS, so ``-k`` is
+needed for make to write the other views, and ``check-views`` fails on the missing layout there.
 
 Layout checks
 =============

@@ -13,7 +13,7 @@ VIEWS_PARASITICS ?= extract
 VIEWS_CLOCK_TREE = $(if $(filter placement,$(VIEWS_PARASITICS)),0,1)
 
 VIEWS_PHYSICAL := $(addprefix $(VIEWS_DIR)/sova_dec,.lef .v _pg.v .spef .sdc)
-VIEWS_MODELS := $(VIEWS_DIR)/sova_dec_slow.lib $(VIEWS_DIR)/sova_dec_fast.lib
+VIEWS_MODELS := $(addprefix $(VIEWS_DIR)/sova_dec_,slow.lib typical.lib fast.lib)
 VIEWS_ALL := $(VIEWS_DIR)/sova_dec.gds $(VIEWS_PHYSICAL) $(VIEWS_MODELS)
 
 VIEWS_RUN = VIEWS_ODB=$(VIEWS_ODB_PATH) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PLATFORM=$(PLATFORM_DIR) \
@@ -26,12 +26,15 @@ views: $(VIEWS_ALL)
 
 # LIBRARY LISTS
 # The corner lists are taken from the flow's own configuration, so that the views use
-# exactly the Liberty that repair used.
-$(VIEWS_DIR)/libraries.txt: flow/config.mk $(abspath $(PLATFORM_DIR)/.built)
+# exactly the Liberty that repair used. The flow has no typical list, so it is made
+# here from the platform's TT list, as flow/config.mk makes the slow and fast lists.
+$(VIEWS_DIR)/libraries.txt: flow/config.mk mk/views.mk $(abspath $(PLATFORM_DIR)/.built)
 	mkdir -p $(@D)
-	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-RCX_RULES > $@.tmp
-	grep -q '^SLOW_LIB_FILES: .*fakeram' $@.tmp
-	grep -q '^FAST_LIB_FILES: .*fakeram' $@.tmp
+	$(ORFS) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  print-SLOW_LIB_FILES print-TYPICAL_LIB_FILES print-FAST_LIB_FILES print-RCX_RULES > $@.tmp
+	grep -q '^SLOW_LIB_FILES: .*_SS_.*fakeram' $@.tmp
+	grep -q '^TYPICAL_LIB_FILES: .*_TT_.*fakeram' $@.tmp
+	grep -q '^FAST_LIB_FILES: .*_FF_.*fakeram' $@.tmp
 	mv $@.tmp $@
 
 views_list = $$(sed -n 's/^$(1): //p' $(VIEWS_DIR)/libraries.txt)

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 DESIGN = "sova_dec"
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typical", "fast")
 FILES = {
     "gds": f"{DESIGN}.gds",
     "lef": f"{DESIGN}.lef",
@@ -14,6 +14,7 @@ FILES = {
     "spef": f"{DESIGN}.spef",
     "sdc": f"{DESIGN}.sdc",
     "slow liberty": f"{DESIGN}_slow.lib",
+    "typical liberty": f"{DESIGN}_typical.lib",
     "fast liberty": f"{DESIGN}_fast.lib",
 }
 INTERFACES = {"sym_": "clk", "dec_": "clk", "ahb_": "hclk"}
@@ -244,24 +245,27 @@ def main():
                       + " ".join(idle))
 
     # CORNERS APART
-    if all(models.get(corner) for corner in CORNERS):
-        slow = models["slow"]["pins"]
-        fast = models["fast"]["pins"]
-        for corner in CORNERS:
+    # The dec_ clock-to-output must fall by more than 0.5 ps from slow to typical and
+    # from typical to fast, at every load.
+    ranked = [corner for corner in CORNERS if models.get(corner)]
+    if len(ranked) > 1:
+        for corner in ranked:
             print(f"note corner/{corner}: {models[corner]['voltage']} V, {models[corner]['temperature']} C")
-        outputs = sorted(name for name in slow if name.startswith("dec_"))
-        judge("corners/dec outputs", bool(outputs), f"{len(outputs)} dec_ outputs in the slow model")
+        outputs = sorted(name for name in models[ranked[0]]["pins"] if name.startswith("dec_"))
+        judge("corners/dec outputs", bool(outputs), f"{len(outputs)} dec_ outputs in the {ranked[0]} model")
         for name in outputs:
             for table in ("cell_rise", "cell_fall"):
-                slow_values = slow[name][2].get(table)
-                fast_values = fast.get(name, ("", set(), {}))[2].get(table)
-                if not slow_values or not fast_values or len(slow_values) != len(fast_values):
-                    judge(f"corners/{name}/{table}", False, "no clock-to-output table in both models")
+                values = [models[corner]["pins"].get(name, ("", set(), {}))[2].get(table) for corner in ranked]
+                if not all(values) or len({len(row) for row in values}) != 1:
+                    judge(f"corners/{name}/{table}", False,
+                          f"no clock-to-output table of one size in each of {', '.join(ranked)}")
                     continue
-                middle = len(slow_values) // 2
-                apart = all(f < s - 0.5 for s, f in zip(slow_values, fast_values))
-                judge(f"corners/{name}/{table}", apart,
-                      f"slow {slow_values[middle]:.1f} ps, fast {fast_values[middle]:.1f} ps at the middle load")
+                middle = len(values[0]) // 2
+                apart = all(faster < slower - 0.5
+                            for slower_row, faster_row in zip(values, values[1:])
+                            for slower, faster in zip(slower_row, faster_row))
+                figures = ", ".join(f"{corner} {row[middle]:.1f} ps" for corner, row in zip(ranked, values))
+                judge(f"corners/{name}/{table}", apart, f"{figures} at the middle load")
 
     print(f"views {'FAIL' if failures else 'PASS'}: {len(failures)} failed in {folder}")
     sys.exit(1 if failures else 0)
