@@ -19,8 +19,7 @@ foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+source flow/eco_constraints.tcl
 source $::env(ECO_PLATFORM)/setRC.tcl
 set_dont_use $::env(ECO_DONT_USE)
 
@@ -43,7 +42,6 @@ if {$hold_ok && $setup_ok} {
   puts "eco: hold is at least $hold_margin ps and setup at least $setup_margin ps at both corners,\
         so the routed database is copied through unchanged"
   close [open $work/unchanged w]
-  write_sdc -no_timestamp [file rootname $output].sdc
   puts "eco repair done in [expr {[clock seconds] - $start}] s"
   exit
 }
@@ -137,5 +135,4 @@ global_route -end_incremental -congestion_report_file $work/congestion.rpt
 
 # OUTPUT
 write_db $output
-write_sdc -no_timestamp [file rootname $output].sdc
 puts "eco repair done in [expr {[clock seconds] - $start}] s"

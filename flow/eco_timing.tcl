@@ -8,8 +8,7 @@ define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_ODB)
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+source flow/eco_constraints.tcl
 source $::env(ECO_PLATFORM)/setRC.tcl
 
 # EXTRACTION

@@ -13,7 +13,8 @@
 #           guides (ECO_REROUTE=all). Then fill and supply connections.
 #   after   extraction and slack of the result (flow/eco_timing.tcl)
 # When the routed database already meets both margins at both corners, it is copied
-# through unchanged.
+# through unchanged. The SDC goes through unchanged, and the ECO times with it as
+# sign-off does (flow/eco_constraints.tcl).
 ECO_DIR := build/flow/objects/asap7/sova_dec/$(FLOW_VARIANT)/eco
 ECO_LOGS := build/flow/logs/asap7/sova_dec/$(FLOW_VARIANT)
 ECO_INPUT := $(RESULTS)/5_3_fillcell.odb
@@ -35,7 +36,7 @@ ECO_RUN = ECO_PLATFORM=$(PLATFORM_DIR) ECO_THREADS=$(ECO_THREADS) \
 
 $(STAMPS)/eco: $(STAMPS)/route $(ECO_DIR)/settings.txt FORCE
 	@$(STAMP) $@ --text "$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)" $(filter-out FORCE,$^) \
-	  flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl mk/eco.mk
+	  flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/eco_constraints.tcl mk/eco.mk
 
 # SETTINGS FROM THE FLOW
 $(ECO_DIR)/settings.txt: flow/config.mk flow/cts.mk flow/route.mk $(abspath $(PLATFORM_DIR)/.built)
@@ -52,7 +53,7 @@ ECO_ROUTE = ECO_INPUT=$(ECO_DIR)/repaired.odb ECO_OUTPUT=$(RESULTS)/5_route.odb 
 
 $(ECO_OUTPUTS) &: $(STAMPS)/eco $(ECO_INPUT)
 	mkdir -p $(ECO_LOGS) $(ECO_DIR)
-	rm -f $(ECO_OUTPUTS) $(ECO_DIR)/repaired.odb $(ECO_DIR)/repaired.sdc $(ECO_DIR)/unchanged
+	rm -f $(ECO_OUTPUTS) $(ECO_DIR)/repaired.odb $(ECO_DIR)/unchanged
 	ECO_LABEL=before ECO_ODB=$(ECO_INPUT) ECO_SDC=$(ECO_INPUT_SDC) ECO_SPEF=$(ECO_DIR)/before.spef \
 	  $(ECO_RUN) flow/eco_timing.tcl > $(ECO_LOGS)/5_4_eco_before.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/5_4_eco_before.log; exit 1; }
@@ -69,7 +70,7 @@ $(ECO_OUTPUTS) &: $(STAMPS)/eco $(ECO_INPUT)
 	       ECO_REROUTE=all $(ECO_ROUTE) > $(ECO_LOGS)/5_4_eco_route_all.log 2>&1; } \
 	  || { rm -f $(ECO_OUTPUTS); tail -30 $(ECO_LOGS)/5_4_eco_route_all.log; exit 1; }; \
 	fi
-	cp $(ECO_DIR)/repaired.sdc $(RESULTS)/5_route.sdc
+	cp $(ECO_INPUT_SDC) $(RESULTS)/5_route.sdc
 	ECO_LABEL=after ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc \
 	  ECO_SPEF=$(ECO_DIR)/after.spef \
 	  $(ECO_RUN) flow/eco_timing.tcl > $(ECO_LOGS)/5_4_eco_after.log 2>&1 \
