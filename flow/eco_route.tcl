@@ -37,8 +37,8 @@ if {$unguided > 0} {
   utl::error FLW 83 "$unguided nets to route have no guides"
 }
 
-set args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1 \
-            -output_drc $work/drc_$mode.rpt]
+set_routing_layers -signal M2-M7
+set args [list -droute_end_iter 64 -verbose 1 -output_drc $work/drc_$mode.rpt]
 proc route {args} {
   global block mode
   set restarts 0
