@@ -53,7 +53,7 @@ ECO_ROUTE = ECO_INPUT=$(ECO_DIR)/repaired.odb ECO_OUTPUT=$(RESULTS)/5_route.odb 
 
 $(ECO_OUTPUTS) &: $(STAMPS)/eco $(ECO_INPUT)
 	mkdir -p $(ECO_LOGS) $(ECO_DIR)
-	rm -f $(ECO_OUTPUTS) $(ECO_DIR)/repaired.odb $(ECO_DIR)/unchanged
+	rm -f $(ECO_OUTPUTS) $(ECO_DIR)/repaired.odb $(ECO_DIR)/unchanged $(ECO_LOGS)/5_4_eco_*.log
 	ECO_LABEL=before ECO_ODB=$(ECO_INPUT) ECO_SDC=$(ECO_INPUT_SDC) ECO_SPEF=$(ECO_DIR)/before.spef \
 	  $(ECO_RUN) flow/eco_timing.tcl > $(ECO_LOGS)/5_4_eco_before.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/5_4_eco_before.log; exit 1; }
