@@ -18,8 +18,8 @@ target          what it runs                                 database
 ``checks``      floorplan and scan targets, feeds, grid DRC  reports under ``build/flow/``
 ==============  ===========================================  ===============================
 
-``cts``, ``route`` and ``final`` run the ORFS stages of the same names, and ``final`` ends with
-the GDS. A stage is run again when the content of its inputs changes (a digest under
+``cts``, ``route`` and ``final`` run the ORFS stages of the same names, ``eco`` repairs the
+routed block with extracted parasitics, and ``final`` ends with the GDS. A stage is run again when the content of its inputs changes (a digest under
 ``build/flow/stamps/``), so a fresh checkout reuses a kept build folder. The flow uses 6 threads
 (``NUM_CORES``), and ``FLOW_VARIANT`` selects the build folder. Two runs must never share a
 variant, since ORFS writes every stage's database and log under fixed names there. A run that is
@@ -327,10 +327,9 @@ only loads of their gates' outputs and stay on the register tree.
 - Hold is repaired to a margin of 10 ps. The runs in ``runs/`` show why: 20 ps put a buffer on
   almost every scan link, and 10 ps left 1.3 ps of hold at the SRAM pins after extraction in run m4.
 - The flow SDC gives the SRAM clock pins 18 ps of hold uncertainty against the clock's 8 ps, so
-  the SRAM data pins are repaired to 10 ps more. The flow's estimate at those pins was 15 to 25 ps
-  better than sign-off's extraction in m3 and m4. With the extra margin the worst SRAM pin has
-  5.9 ps of hold at sign-off (run ``signoff_cc531b1``). Sign-off reads the clock's own
-  uncertainty.
+  the SRAM data pins are repaired to 10 ps more ahead of routing. The flow's estimate at those
+  pins was 15 to 25 ps better than sign-off's extraction in m3 and m4. Sign-off and the ECO after
+  routing read the clock's own uncertainty (see ECO after routing).
 
 The first tree (variant s2) inserted 6,963 hold buffers, nearly all on scan links: a link
 between flops on different leaves of the tree sees the skew between the leaves as hold time,
@@ -349,6 +348,62 @@ M4 at the macro's west edge. The platform's M4 tracks start 12 nm from the die's
 put every macro pin half a pitch off its track and stopped detailed routing (DRT-0418, then
 DRT-0255 at the delay macros). ``flow/pins.tcl`` moves the M4 tracks up by 24 nm, and
 ``flow/macros.tcl`` stops the floorplan when a macro pin is off its track.
+
+The route stage ends with the filled database (``5_3_fillcell.odb``), which the ECO stage reads.
+
+ECO after routing
+-----------------
+
+Hold read about 10 ps worse at the fast corner once the routed wires were extracted than in the
+flow's own repair. The flow repairs with estimated parasitics: from placement after the tree,
+and from the global routes after global routing. Neither sees the detours, vias and coupling of
+the detailed routes, which sign-off extracts. In the clean-checkout run of a2e5ac8 every hold
+endpoint had at least 10 ps after the global-route repair, and the extraction of the routed
+block read 0.2 ps at ``u_rmu.rel_erase[0]`` (a scan link) and 0.9 to 1.7 ps at the counter
+snapshot registers. At the SRAM data pins the gap was 15 ps. Wider uncertainties only move the
+gap, so the ECO stage repairs with the extracted parasitics instead.
+
+``make eco`` (``mk/eco.mk``) runs four openroad sessions on the routed database:
+
+- ``flow/eco_timing.tcl`` extracts the routed block with the seven-layer rules, reads the SPEF
+  into both corners and reports slack.
+- ``flow/eco.tcl`` reads that SPEF and repairs hold to 12 ps at both corners, and setup when it
+  misses 0. The block must keep 10 ps at the fast corner, since a top's flat timing reads hold
+  inside a block 4 to 6 ps worse, and 2 ps cover the gap between this extraction and sign-off's.
+  Every cell that was there before is locked while the new and resized cells are legalized, and
+  the nets whose pins changed or moved lose their wires and are routed again globally.
+- ``flow/eco_route.tcl`` routes those nets in detail, with every other wire and guide kept, and
+  fails on a marker, an unrouted net or an antenna violation. Where the router stops on a pin
+  without an access point (DRT-1231), that pin's net is unrouted too and the router starts
+  again. If the touched nets cannot be routed clean, every signal wire is destroyed and the
+  block is routed again on its guides. Fill and decap cells are then placed again.
+- ``flow/eco_timing.tcl`` extracts and reports the result.
+
+The ECO times with the flow's SDC, except that the SRAM clock pins take their clock's own hold
+uncertainty (``flow/eco_constraints.tcl``), as sign-off does. The flow SDC gives those pins
+18 ps, so that repair ahead of routing leaves the SRAM pins near the margin and the ECO needs few
+buffers in front of the macros, where the M4 pins leave little room. A build without that
+allowance has not been run. A database that meets both margins already is copied through.
+
+==============================  ==============  ==============
+run of a2e5ac8, extracted       before the ECO  after the ECO
+==============================  ==============  ==============
+setup, SS                       +182.6 ps       +183.3 ps
+hold, SS                        +16.5 ps        +29.1 ps
+hold, FF                        +0.2 ps         +10.5 ps
+cells added                                     312 BUFx2
+nets routed again                               624
+markers                         0               0
+==============================  ==============  ==============
+
+The repair took 185 s and the detailed route of the 624 nets 1,267 s at 8 threads, with no
+restart. The router's first pass ended with 360 markers and its fourth with none. The worst hold
+ends 1.5 ps under the repair's margin, because the repair estimates the nets that it changes
+from placement.
+
+In two earlier trials the database that reached the router had been extracted in the session
+that wrote it, and the router's first pass reported 573,000 and 1.4 million markers. Here the
+extraction runs in a session that writes no database, and the repair reads its SPEF.
 
 ``make final`` adds fill and decap cells, writes ``6_final.odb`` and streams the GDS. The
 fakeram has no layout, so its cells stay empty in the GDS (``GDS_ALLOW_EMPTY``).

@@ -119,6 +119,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router), 0 (deck)
      - 9,859 (47 %)
+   * - signoff_a2e5ac8
+     - 6f5a605
+     - GDS with ECO, whole sign-off
+     - +190.0 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,882 (47 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -158,3 +167,8 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
 - ``signoff_n2s``: the NPAIR = 2 build of ``place_6f5a605`` taken to GDS and through the whole
   sign-off. Every design check passes, and hold at FF has 0.04 ps to spare. See
   ``signoff_n2s.rst``.
+
+- ``signoff_a2e5ac8``: ``make signoff`` from a clean checkout with an empty build folder, with the
+  ECO stage after routing. The ECO repaired hold at FF from +0.2 to +10.5 ps with 312 buffers and
+  routed the 624 touched nets clean. Sign-off passes (SIGNOFF PASS), and ``signoff.csv`` is
+  recorded from it. See ``signoff_a2e5ac8.rst`` and the layout picture ``final_a2e5ac8.png``.
