@@ -9,11 +9,9 @@ its core at 800 MHz and its AHB-Lite slave at 400 MHz. It decodes one bit every 
 SoC carries two copies. These notes give what the chip needs to place, feed, clock, constrain
 and test them.
 
-The block is not yet signed off. Figures that will change with the final sign-off run (die area,
-static drop, power and port-register skew) come from run ``signoff_n2s``, the newest run of the
-NPAIR = 2 build, and are marked with its name. Every design check of that run passed, with setup
-at +189.3 ps (SS) and hold at +0.04 ps (FF). Its verdict failed only because the recorded figures
-were still those of the earlier NPAIR = 4 build.
+The figures in these notes come from run ``signoff_a2e5ac8``, a clean-checkout ``make signoff``
+of the NPAIR = 2 block that gave SIGNOFF PASS, with setup at +190.0 ps (SS) and hold at +10.4 ps
+(FF).
 
 Hand-off views
 ==============
@@ -21,22 +19,23 @@ Hand-off views
 ``make views`` writes the views from the routed database into ``build/views/<variant>/``, and
 ``make check-views`` checks them.
 
-=======================  ===============================================================
-file                     content
-=======================  ===============================================================
-``sova_dec.gds``         layout, the flow's final GDS
-``sova_dec.lef``         abstract
-``sova_dec_slow.lib``    timing model at SS
-``sova_dec_fast.lib``    timing model at FF
-``sova_dec.v``           netlist without taps, fill and decaps
-``sova_dec_pg.v``        netlist with supplies and every cell, for LVS at the top
-``sova_dec.spef``        parasitics, extracted with the seven-layer rules
-``sova_dec.sdc``         functional constraints, written from the routed database
-=======================  ===============================================================
+========================  ===============================================================
+file                      content
+========================  ===============================================================
+``sova_dec.gds``          layout, the flow's final GDS
+``sova_dec.lef``          abstract
+``sova_dec_slow.lib``     timing model at SS
+``sova_dec_typical.lib``  timing model at TT
+``sova_dec_fast.lib``     timing model at FF
+``sova_dec.v``            netlist without taps, fill and decaps
+``sova_dec_pg.v``         netlist with supplies and every cell, for LVS at the top
+``sova_dec.spef``         parasitics, extracted with the seven-layer rules
+``sova_dec.sdc``          functional constraints, written from the routed database
+========================  ===============================================================
 
 The fakeram macros have no layout, so their cells are empty in the GDS. The SRAM layouts must
-be merged at the top. Sign-off's DRC of run ``signoff_n2s`` found no marker outside the classes
-that a stock block has (14,323 markers in the stock rules).
+be merged at the top. Sign-off's DRC of run ``signoff_a2e5ac8`` found no marker outside the classes
+that a stock block has (14,344 markers in 14 stock rules).
 
 Abstract
 ========
@@ -44,7 +43,7 @@ Abstract
 Outline
 -------
 
-The die is 206.874 x 104.490 um, 21,616 um2 (run ``signoff_n2s``), with its long side west to
+The die is 206.874 x 104.490 um, 21,616 um2, with its long side west to
 east and its origin at the lower-left corner. The core is 204.714 x 102.330 um and lies 1.08 um
 inside the die on every side. The outline is fixed at the RTL freeze.
 
@@ -117,17 +116,17 @@ Static drop
 rail   drop               worst instance
 =====  =================  ==========================================================
 VDD    2.05 % (14.4 mV)   competitor SRAM C1 (``u_pcu.u_cmp1.u_macro``), north-east
-VSS    1.79 %
+VSS    1.79 % (12.6 mV)   survivor SRAM S1 (``u_tbu.u_surv1.u_macro``), south
 =====  =================  ==========================================================
 
-The figures are from run ``signoff_n2s``, with 49.5 mW of power at the activity of the
+The figures are from run ``signoff_a2e5ac8``, with 49.6 mW of power at the activity of the
 testbench's workload run. Each SRAM is taken as 3 mW on top of its Liberty clock energy, so the
 power and the drop are estimates (see Corners).
 
 In a hierarchy the limit of 2.5 % per rail is shared between the levels, because their drops add.
 The block's sign-off measures the drop from the M7 feed points down, and the chip adds its own
 drop from the bumps to those points. The top must keep its drop within what the block leaves,
-which at the figures of run ``signoff_n2s`` is 0.45 % on VDD and 0.71 % on VSS. The block has so
+which at the figures of run ``signoff_a2e5ac8`` is 0.45 % on VDD and 0.71 % on VSS. The block has so
 far been held to the whole 2.5 %, so any larger share for the top means a tighter limit for the
 block and another sign-off.
 
@@ -152,8 +151,8 @@ is timed on one clock, except ``scan_en`` and ``scan_mode``, which reach both.
 ``clk`` has one tree from its pin, and the insertion delay of each clock is in the timing models
 as clock-tree-path arcs. The ``sym_`` and ``dec_`` registers are clocked within 30 ps of each other
 at every corner, and every port register lies within 5 % of the period of its clock's mean
-arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Run ``signoff_n2s`` measured a spread of 26.7,
-21.0 and 22.9 ps at SS, FF and TT, and a port register up to 48.2 ps from the mean at SS.
+arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Run ``signoff_a2e5ac8`` measured a spread of 26.9,
+21.0 and 22.9 ps at SS, FF and TT, and a port register up to 48.4 ps from the mean at SS.
 
 Resets
 ------
@@ -265,7 +264,8 @@ The block has full scan with mux-D flops and eight chains. Chains 0 to 6 run on 
 ``scan_in[0..6]`` to ``scan_out[0..6]``, and chain 7 on ``hclk`` from ``scan_in[7]`` to
 ``scan_out[7]``. No chain crosses a domain or ends on a synchronizer's first stage, and the
 ``clk`` chains are within 2 flops of each other in length. The synthesized netlist at the RTL
-freeze had 7,518 flops to scan. The flow writes the order of every chain of the layout to
+freeze had 7,518 flops to scan. In the placed block chains 0 to 6 hold 1,042 or 1,043
+flops each and chain 7 holds 217. The flow writes the order of every chain of the layout to
 ``4_scan_chains.rpt``.
 
 ========================  ===========  =============  ==========================================
@@ -282,17 +282,18 @@ Only the flops of the ``rst_n`` synchronizer are unscanned, and ``scan_mode`` by
 tester drives the internal reset from ``rst_n`` directly. The scan flops have QN only, so every
 link inverts and a chain of odd length returns its input inverted. Shift timing is in
 ``constraints/shift.sdc``, because the timing models cover the functional mode only. The shift
-simulation of run ``signoff_n2s`` passed on all eight chains.
+simulation of run ``signoff_a2e5ac8`` passed on all eight chains.
 
 Corners
 =======
 
-=======================  ======  =================  ============================  ===========
-model                    corner  PVT                standard cells                SRAM
-=======================  ======  =================  ============================  ===========
-``sova_dec_slow.lib``    slow    SS, 0.63 V, 100 C  LVT and SLVT, slow Liberty    single view
-``sova_dec_fast.lib``    fast    FF, 0.77 V, 0 C    LVT and SLVT, fast Liberty    single view
-=======================  ======  =================  ============================  ===========
+=========================  =======  =================  ============================  ===========
+model                      corner   PVT                standard cells                SRAM
+=========================  =======  =================  ============================  ===========
+``sova_dec_slow.lib``      slow     SS, 0.63 V, 100 C  LVT and SLVT, slow Liberty    single view
+``sova_dec_typical.lib``   typical  TT, 0.70 V, 25 C   LVT and SLVT, TT Liberty      single view
+``sova_dec_fast.lib``      fast     FF, 0.77 V, 0 C    LVT and SLVT, fast Liberty    single view
+=========================  =======  =================  ============================  ===========
 
 Each model is written in a session of its own, from the extracted SPEF with propagated clocks,
 and uses the same Liberty as the flow's repair. The models carry no port delays, loads or OCV
@@ -304,8 +305,8 @@ groups with a ``voltage_map``. ``rst_n`` has a setup arc only, and ``scan_en``, 
 The fakeram Liberty has one typical view, which both corners read, and the block's constraints
 derate its delays by 10 % each way instead. These figures rest on it and are estimates:
 
-- the slack of paths that start or end at an SRAM (run ``signoff_n2s``),
-- the power of 49.5 mW, in which each SRAM is taken as 3 mW plus its clock energy,
+- the slack of paths that start or end at an SRAM (run ``signoff_a2e5ac8``),
+- the power of 49.6 mW, in which each SRAM is taken as 3 mW plus its clock energy,
 - the static drop of 2.05 % on VDD and 1.79 % on VSS, which follows from that power.
 
 The port arcs of both models start or end at flops, so no SRAM arc enters them.
@@ -337,4 +338,4 @@ which reads the GDS with KLayout's Python module and counts every shape and text
 (90), V7 (75), V8 (85), V9 (95) and the pad layer (96), in any datatype and in every cell of the
 file. The layer numbers come from the platform's KLayout technology and DRC deck. Any shape fails
 the check. Its self-test adds a 1 x 1 um box on M9 in a cell below the top and must fail, and so
-must a missing file. Run ``signoff_n2s`` found 0 shapes above M7.
+must a missing file. Run ``signoff_a2e5ac8`` found 0 shapes above M7.
