@@ -652,7 +652,7 @@ threads (``SCAN_JOBS``), most of it in Verilator's build.
 
 The check prints one line per chain and ``SCAN PASS`` or ``SCAN FAIL``. It exits non-zero on a
 failing chain, a missing database or tool, a failed build and a simulation that does not finish.
-Every scan flop is an SDFH, which has QN only, so a chain of odd length returns its input
+The scan flops (SDFH, SDFL) have QN only, so a chain of odd length returns its input
 inverted.
 
 ========================  ==========================================  =========  ========
