@@ -107,8 +107,10 @@ check-feeds: $(RESULTS)/2_floorplan.odb
 	python3 scripts/checks/feed_points.py --odb $(RESULTS)/2_floorplan.odb --check
 	python3 scripts/checks/feed_points.py --odb $(RESULTS)/2_floorplan.odb --self-test
 
+GRID_THREADS ?= 6
 check-grid: $(RESULTS)/2_floorplan.odb
-	python3 scripts/checks/grid_drc.py --odb $(RESULTS)/2_floorplan.odb --out build/flow/grid_drc/$(FLOW_VARIANT)
+	python3 scripts/checks/grid_drc.py --odb $(RESULTS)/2_floorplan.odb --out build/flow/grid_drc/$(FLOW_VARIANT) \
+	  --threads $(GRID_THREADS)
 
 clean-flow:
 	rm -rf build/flow/*/asap7/sova_dec/$(FLOW_VARIANT)
