@@ -436,7 +436,8 @@ The block goes to chip integration as a hard macro. ``make views`` writes its vi
 final database (``6_final.odb``) and the flow's GDS into ``build/views/<variant>/``, and
 ``make check-views`` checks them. ``make views`` never reruns the flow. It compares the database,
 the GDS and the platform copy by date only, so ``make final``, which also writes the GDS, must
-come first. On the routed block with 4 threads (``VIEWS_THREADS``) it takes about 5 minutes.
+come first. On the routed block with 4 threads (``VIEWS_THREADS``) it took 6.8 minutes in run
+``signoff_a2e5ac8`` (132 s for the physical views and about 90 s for each timing model).
 
 =====================  ========================  ===================================================
 view                   file                      made by
