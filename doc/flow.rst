@@ -367,9 +367,11 @@ gap, so the ECO stage repairs with the extracted parasitics instead.
 
 - ``flow/eco_timing.tcl`` extracts the routed block with the seven-layer rules, reads the SPEF
   into both corners and reports slack.
-- ``flow/eco.tcl`` reads that SPEF and repairs hold to 12 ps at both corners, and setup when it
+- ``flow/eco.tcl`` reads that SPEF and repairs hold to 14 ps at both corners, and setup when it
   misses 0. The block must keep 10 ps at the fast corner, since a top's flat timing reads hold
-  inside a block 4 to 6 ps worse, and 2 ps cover the gap between this extraction and sign-off's.
+  inside a block 4 to 6 ps worse. The other 4 ps cover what the repair loses once its changed
+  nets are routed, since it estimates them from placement (a 12 ps target, in the run of
+  a2e5ac8 below, ended at 10.5 ps), and the gap between this extraction and sign-off's.
   Every cell that was there before is locked while the new and resized cells are legalized, and
   the nets whose pins changed or moved lose their wires and are routed again globally.
 - ``flow/eco_route.tcl`` routes those nets in detail, with every other wire and guide kept, and

@@ -21,9 +21,11 @@ ECO_INPUT := $(RESULTS)/5_3_fillcell.odb
 ECO_INPUT_SDC := $(RESULTS)/5_1_grt.sdc
 ECO_THREADS ?= $(NUM_CORES)
 # Hold margin: the block keeps 10 ps at the fast corner for the flat timing of a top,
-# which reads hold inside a block 4 to 6 ps worse, and 2 ps more cover the difference
-# between this extraction and sign-off's (0.2 ps seen at the worst endpoint).
-ECO_HOLD_MARGIN ?= 12
+# which reads hold inside a block 4 to 6 ps worse. 4 ps more cover what the repair loses
+# once its changed nets are routed (it estimates them from placement: a 12 ps target ended
+# at 10.5 ps after routing in run signoff_a2e5ac8) and the difference between this
+# extraction and sign-off's (0.2 ps seen at the worst endpoint).
+ECO_HOLD_MARGIN ?= 14
 ECO_SETUP_MARGIN ?= 0
 ECO_OUTPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
