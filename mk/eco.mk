@@ -41,7 +41,7 @@ $(STAMPS)/eco: $(STAMPS)/route $(ECO_DIR)/settings.txt FORCE
 	  flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/eco_constraints.tcl mk/eco.mk
 
 # SETTINGS FROM THE FLOW
-$(ECO_DIR)/settings.txt: flow/config.mk flow/cts.mk flow/route.mk $(abspath $(PLATFORM_DIR)/.built)
+$(ECO_DIR)/settings.txt: flow/config.mk flow/cts.mk flow/route.mk $(PLATFORM_DIR)/.built
 	mkdir -p $(@D)
 	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-RCX_RULES print-FILL_CELLS > $@.tmp
 	grep -q '^SLOW_LIB_FILES: .*fakeram' $@.tmp
