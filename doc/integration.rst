@@ -77,6 +77,12 @@ which shares those layers with the signals. No shape lies above M7. The abstract
 over the whole macro. Because M7 is the top layer of the product, the top cannot route over the
 macro and must take its nets around it.
 
+The block's rows end 1.08 um inside the die, so the die edge carries no cell of the block. The
+pins sit at the die edge, on M4 at the west and east and on M5 at the north, and the top reaches
+them from outside the outline on the same layers. A placement halo of 2 um around the west,
+east and north edges keeps the top's cells off the tracks that lead to the pins. The south edge
+has no pins, and the top's cells may abut it.
+
 Power
 =====
 
@@ -164,7 +170,10 @@ cycles while ``clk`` runs. Its paths to the synchronizer must settle within one 
 (1,250 ps, clock latency ignored), and it has no hold check.
 
 ``ahb_hresetn`` is the AHB reset. It is synchronous to ``hclk``, timed as an AHB input and used
-directly as the synchronous reset of the register file.
+directly as the synchronous reset of the register file, so it must be low at one or more rising
+edges of ``hclk`` (one ``hclk`` cycle at least), meeting the AHB input budget. After it rises,
+the configuration and snapshot handshakes wait 4 ``hclk`` cycles before they start, so that a
+request that the reset cut short has been acknowledged by the core before a held value changes.
 
 The first pair after the core reset follows design review finding R12. Number the ``clk`` edges
 from 1 at the first edge at which the synchronizer's first flop samples ``rst_n`` high, which is
