@@ -128,6 +128,24 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router), 0 (deck)
      - 9,882 (47 %)
+   * - eco_noallow
+     - 6f5a605
+     - ECO, without the SRAM hold allowance
+     - +147.3 (extracted)
+     - 0
+     - +3.1 (extracted)
+     - 0
+     - 0 (router)
+     - 
+   * - release_1.0
+     - 6f5a605
+     - GDS with ECO, whole sign-off and ``--release``
+     - +189.9 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,810 (47 %)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -172,3 +190,13 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   ECO stage after routing. The ECO repaired hold at FF from +0.2 to +10.5 ps with 312 buffers and
   routed the 624 touched nets clean. Sign-off passes (SIGNOFF PASS), and ``signoff.csv`` is
   recorded from it. See ``signoff_a2e5ac8.rst`` and the layout picture ``final_a2e5ac8.png``.
+
+- ``eco_noallow``: the flow of 8e5c49e without the 18 ps hold allowance at the SRAM clock pins,
+  taken through the ECO. The ECO ended at +3.1 ps at FF at a survivor SRAM's data pin, short of
+  the 10 ps margin, so the allowance stays. See ``eco_noallow.rst``.
+
+- ``release_1.0``: release 1.0, commit ceed6bb. ``make signoff`` from a clean checkout with an
+  empty build folder gave SIGNOFF PASS (28 passed) and recorded ``signoff.csv``, and ``signoff run
+  --release`` on that build gave SIGNOFF PASS (29 passed, with ``record``). The ECO's 14 ps
+  target put 609 buffers in and left +11.2 ps at FF. See ``release_1.0.rst`` and the layout
+  picture ``final_ceed6bb.png``.
