@@ -385,7 +385,11 @@ The ECO times with the flow's SDC, except that the SRAM clock pins take their cl
 uncertainty (``flow/eco_constraints.tcl``), as sign-off does. The flow SDC gives those pins
 18 ps, so that repair ahead of routing leaves the SRAM pins near the margin and the ECO needs few
 buffers in front of the macros, where the M4 pins leave little room. A build without that
-allowance has not been run. A database that meets both margins already is copied through.
+allowance (run ``eco_noallow``, the flow of 8e5c49e with the line deleted) reached the ECO with
+-9.8 ps at the delay SRAMs' data pins, and the ECO, aiming at 14 ps, ended at +3.1 ps at a
+survivor SRAM's ``wd_in``: the routed wires of buffers in front of the M4 pin rows read about
+11 ps less than the repair's estimate, against about 2.5 ps at registers. The allowance
+therefore stays. A database that meets both margins already is copied through.
 
 ==============================  ==============  ==============
 run of a2e5ac8, extracted       before the ECO  after the ECO
@@ -402,6 +406,11 @@ The repair took 185 s and the detailed route of the 624 nets 1,267 s at 8 thread
 restart. The router's first pass ended with 360 markers and its fourth with none. The worst hold
 ends 1.5 ps under the repair's margin, because the repair estimates the nets that it changes
 from placement.
+
+The hold target was then raised to 14 ps. Release 1.0 (run ``release_1.0``, ceed6bb) repeated
+the build above exactly up to the ECO, which then added 609 BUFx2, routed 1,216 nets again with
+0 markers after 4 passes (505 after the first) in 755 s, and ended at +11.5 ps at FF and +183.2
+ps setup at SS. Sign-off read +11.2 ps.
 
 In two earlier trials the database that reached the router had been extracted in the session
 that wrote it, and the router's first pass reported 573,000 and 1.4 million markers. Here the

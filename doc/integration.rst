@@ -9,15 +9,17 @@ its core at 800 MHz and its AHB-Lite slave at 400 MHz. It decodes one bit every 
 SoC carries two copies. These notes give what the chip needs to place, feed, clock, constrain
 and test them.
 
-The figures in these notes come from run ``signoff_a2e5ac8``, a clean-checkout ``make signoff``
-of the NPAIR = 2 block that gave SIGNOFF PASS, with setup at +190.0 ps (SS) and hold at +10.4 ps
-(FF).
+The figures in these notes come from release 1.0 (commit ceed6bb, run ``release_1.0``): a
+clean-checkout ``make signoff`` of the NPAIR = 2 block that gave SIGNOFF PASS, and a ``--release``
+sign-off of the same build that gave SIGNOFF PASS with the release bars. Setup is +189.9 ps (SS)
+and hold +11.2 ps (FF).
 
 Hand-off views
 ==============
 
 ``make views`` writes the views from the routed database into ``build/views/<variant>/``, and
-``make check-views`` checks them.
+``make check-views`` checks them. The abstract, the three timing models and the SDC of release
+1.0 are also committed in ``views/``.
 
 ========================  ===============================================================
 file                      content
@@ -34,8 +36,8 @@ file                      content
 ========================  ===============================================================
 
 The fakeram macros have no layout, so their cells are empty in the GDS. The SRAM layouts must
-be merged at the top. Sign-off's DRC of run ``signoff_a2e5ac8`` found no marker outside the classes
-that a stock block has (14,344 markers in 14 stock rules).
+be merged at the top. Sign-off's DRC of release 1.0 found no marker outside the classes that a
+stock block has (14,346 markers in 14 stock rules).
 
 Abstract
 ========
@@ -122,17 +124,17 @@ Static drop
 rail   drop               worst instance
 =====  =================  ==========================================================
 VDD    2.05 % (14.4 mV)   competitor SRAM C1 (``u_pcu.u_cmp1.u_macro``), north-east
-VSS    1.79 % (12.6 mV)   survivor SRAM S1 (``u_tbu.u_surv1.u_macro``), south
+VSS    1.80 % (12.6 mV)   survivor SRAM S1 (``u_tbu.u_surv1.u_macro``), south
 =====  =================  ==========================================================
 
-The figures are from run ``signoff_a2e5ac8``, with 49.6 mW of power at the activity of the
-testbench's workload run. Each SRAM is taken as 3 mW on top of its Liberty clock energy, so the
+The figures are from release 1.0, as a share of the 0.70 V supply of the typical corner, with
+49.6 mW of power at the activity of the testbench's workload run. Each SRAM is taken as 3 mW on top of its Liberty clock energy, so the
 power and the drop are estimates (see Corners).
 
 In a hierarchy the limit of 2.5 % per rail is shared between the levels, because their drops add.
 The block's sign-off measures the drop from the M7 feed points down, and the chip adds its own
 drop from the bumps to those points. The top must keep its drop within what the block leaves,
-which at the figures of run ``signoff_a2e5ac8`` is 0.45 % on VDD and 0.71 % on VSS. The block has so
+which at the figures of release 1.0 is 0.45 % on VDD and 0.70 % on VSS. The block has so
 far been held to the whole 2.5 %, so any larger share for the top means a tighter limit for the
 block and another sign-off.
 
@@ -157,8 +159,23 @@ is timed on one clock, except ``scan_en`` and ``scan_mode``, which reach both.
 ``clk`` has one tree from its pin, and the insertion delay of each clock is in the timing models
 as clock-tree-path arcs. The ``sym_`` and ``dec_`` registers are clocked within 30 ps of each other
 at every corner, and every port register lies within 5 % of the period of its clock's mean
-arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Run ``signoff_a2e5ac8`` measured a spread of 26.9,
-21.0 and 22.9 ps at SS, FF and TT, and a port register up to 48.4 ps from the mean at SS.
+arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Release 1.0 measured a spread of 26.7, 21.0
+and 22.9 ps at SS, FF and TT, and a port register up to 48.5 ps from the mean at SS.
+
+The insertion delay from each clock pin to the clock pins of the block's registers and SRAMs, for
+a rising edge, as the timing models give it (``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs), is:
+
+=========  ==============  ==============  ==============
+clock      SS              TT              FF
+=========  ==============  ==============  ==============
+``clk``    269 to 363 ps   202 to 279 ps   164 to 231 ps
+``hclk``   89 to 98 ps     68 to 75 ps     56 to 62 ps
+=========  ==============  ==============  ==============
+
+A top that balances its clocks to the block should aim at the mean arrival at the block's port
+registers, 336.6 ps on ``clk`` and 121.0 ps on ``hclk`` at SS (201.5 and 69.6 ps at FF, 250.5
+and 88.3 ps at TT, from the project's clock report), since the port budgets count from it.
 
 Resets
 ------
@@ -291,7 +308,7 @@ Only the flops of the ``rst_n`` synchronizer are unscanned, and ``scan_mode`` by
 tester drives the internal reset from ``rst_n`` directly. The scan flops have QN only, so every
 link inverts and a chain of odd length returns its input inverted. Shift timing is in
 ``constraints/shift.sdc``, because the timing models cover the functional mode only. The shift
-simulation of run ``signoff_a2e5ac8`` passed on all eight chains.
+simulation of release 1.0 passed on all eight chains.
 
 Corners
 =======
@@ -314,9 +331,9 @@ groups with a ``voltage_map``. ``rst_n`` has a setup arc only, and ``scan_en``, 
 The fakeram Liberty has one typical view, which both corners read, and the block's constraints
 derate its delays by 10 % each way instead. These figures rest on it and are estimates:
 
-- the slack of paths that start or end at an SRAM (run ``signoff_a2e5ac8``),
+- the slack of paths that start or end at an SRAM (release 1.0),
 - the power of 49.6 mW, in which each SRAM is taken as 3 mW plus its clock energy,
-- the static drop of 2.05 % on VDD and 1.79 % on VSS, which follows from that power.
+- the static drop of 2.05 % on VDD and 1.80 % on VSS, which follows from that power.
 
 The port arcs of both models start or end at flops, so no SRAM arc enters them.
 
@@ -347,4 +364,4 @@ which reads the GDS with KLayout's Python module and counts every shape and text
 (90), V7 (75), V8 (85), V9 (95) and the pad layer (96), in any datatype and in every cell of the
 file. The layer numbers come from the platform's KLayout technology and DRC deck. Any shape fails
 the check. Its self-test adds a 1 x 1 um box on M9 in a cell below the top and must fail, and so
-must a missing file. Run ``signoff_a2e5ac8`` found 0 shapes above M7.
+must a missing file. Release 1.0 has 0 shapes above M7.
