@@ -28,8 +28,9 @@ sign-off                   24.1 min     ``-j 8``
 release sign-off           18.0 min     ``-j 8``, ``--release``
 =========================  ===========  ==========================================
 
-Synthesis to GDS took 1 h 41 min, and the whole ``make signoff`` 2 h 14 min, with a build of
-7 threads beside it (run ``eco_noallow``).
+Synthesis to GDS took 1 h 41 min, and the whole ``make signoff`` 2 h 14 min. For most of that
+time other work ran beside it on the other 7 cores: a CI run with ``NUM_CORES=7`` for the first
+22 minutes, then the build of run ``eco_noallow`` until the ECO ended.
 
 Verdicts
 ========
