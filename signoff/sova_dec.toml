@@ -81,3 +81,16 @@ reason = "request and acknowledge of the configuration and counter handshakes, e
 scheme = "qualified"
 from = ["u_csr.cfg_hold_*", "u_csr.u_core.snap_hold_*"]
 reason = "held configuration and counter snapshot, captured once the synchronised request or acknowledge shows them stable"
+
+# The views committed with the release must be those that the flow writes from this build.
+[[rebuilt]]
+committed = "views/sova_dec.lef"
+built = "build/views/$variant/sova_dec.lef"
+
+[[rebuilt]]
+committed = "views/sova_dec_*.lib"
+built = "build/views/$variant/sova_dec_*.lib"
+
+[[rebuilt]]
+committed = "views/sova_dec.sdc"
+built = "build/views/$variant/sova_dec.sdc"
