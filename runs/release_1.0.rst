@@ -47,6 +47,20 @@ Verdicts
 
 ``record`` passed its 22 items: every figure lies within 2 % of ``signoff.csv``.
 
+Views committed and checked
+===========================
+
+The abstract, the three timing models and the SDC of this build were then committed in
+``views/`` (343c08c), and ea405a6 added ``[[rebuilt]]`` rows to the sign-off configuration, so
+that sign-off compares them with the views that a build writes. The same checkout, brought to
+ea405a6 (no flow stage ran again: their input digests were unchanged), ran::
+
+   make signoff FLOW_VARIANT=main NUM_CORES=14
+   signoff run signoff/sova_dec.toml -D variant=main -j 14 --release
+
+Both gave ``SIGNOFF PASS sova_dec: 30 passed; not applicable: frozen, antenna, levels, faults``,
+with ``rebuilt`` passing 5 of 5 items and ``record`` 22 of 22. They took 19.2 and 15.3 minutes.
+
 Results
 =======
 
