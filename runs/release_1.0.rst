@@ -59,7 +59,7 @@ ea405a6 (no flow stage ran again: their input digests were unchanged), ran::
    signoff run signoff/sova_dec.toml -D variant=main -j 14 --release
 
 Both gave ``SIGNOFF PASS sova_dec: 30 passed; not applicable: frozen, antenna, levels, faults``,
-with ``rebuilt`` passing 5 of 5 items and ``record`` 22 of 22. They took 19.2 and 15.3 minutes.
+with ``rebuilt`` passing 5 of 5 items and ``record`` 22 of 22. They took 19.2 and 13.5 minutes.
 
 Results
 =======
