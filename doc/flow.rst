@@ -193,9 +193,11 @@ edge.
 
 ``make feeds`` writes the landings to ``signoff/sova_dec.power.toml``, which the sign-off
 configuration includes as ``power.sources``. ``make check-feeds`` holds that file to the
-database and fails on a landing that is off its rail's M7 strap or on a rail that is fed further
-than 10 um from an edge. Its self-test moves one landing between two straps and must see the
-check fail.
+database and fails on a landing that is off its rail's M7 strap, on a rail that is fed further
+than 10 um from an edge, and on a file whose landings differ from those that the feed model gives
+for that database (a stale file). The file names the floorplan of variant ``main``, the build that
+sign-off judges. Its self-test moves one landing between two straps, and then leaves one landing
+out, and must see the check fail both times.
 
 Early grid DRC
 --------------
@@ -435,7 +437,8 @@ target                     holds the design to
                            routing layers M2 to M7 and no supply shape above M7
 ``check-floorplan-test``   the above must fail on a floorplan with one survivor bank turned
 ``check-feeds``            every landing on an M7 strap of its rail, each rail within 10 um of
-                           every edge, and the self-test
+                           every edge, the landings equal to the feed model of this floorplan,
+                           and both self-tests
 ``check-grid``             the grid's KLayout DRC, as described above
 ``early``                  sign-off's early checks of the SDC, exceptions and taps, both modes
 =========================  ================================================================

@@ -121,6 +121,11 @@ def on_strap(layout, rail, x, y):
 def check(layout, sources):
     x0, y0, x1, y1 = layout["core"]
     misses = 0
+    expected = feed_model(layout)
+    for rail in RAILS:
+        if sources.get(rail, []) != expected[rail]:
+            print(f"FAIL {rail}: the landings differ from the feed model of this database (stale file, run make feeds)")
+            misses += 1
     for rail in RAILS:
         points = sources.get(rail, [])
         if not points:
@@ -181,9 +186,14 @@ def main():
         print(f"self-test: {rail} landing moved to {moved}, between the straps")
         caught = check(layout, sources) > 0
         print(f"feed points self-test: {'PASS, the check failed as it should' if caught else 'FAIL, the off-strap landing was not caught'}")
-        sys.exit(0 if caught else 1)
+        stale = feed_model(layout)
+        dropped = stale["VSS"].pop()
+        print(f"self-test: VSS landing {dropped} left out, as in a file written from another floorplan")
+        stale_caught = check(layout, stale) > 0
+        print(f"feed points stale self-test: {'PASS, the check failed as it should' if stale_caught else 'FAIL, the stale file was not caught'}")
+        sys.exit(0 if caught and stale_caught else 1)
     if args.write:
-        write_toml(args.sources, feed_model(layout), args.odb)
+        write_toml(args.sources, feed_model(layout), os.path.relpath(args.odb))
         print(f"wrote {args.sources}")
     if args.check or not args.write:
         misses = check(layout, read_toml(args.sources))
