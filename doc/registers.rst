@@ -195,8 +195,11 @@ Infrastructure wrappers
   ``sova_clock_gate`` on ``ce``, opened by ``scan_en``, and drive ``ce_in`` with
   ``ce & !scan_en``. The macro is ``u_macro``.
 - ``fakeram7_128x64`` and ``fakeram7_256x32`` under ``rtl/models`` are our behavioural models of
-  the kit macros, with the macros' own pin names. A write stores ``wd_in`` and leaves ``rd_out``
-  alone, and a read loads ``rd_out``, which holds until the next read. They use no system task.
+  the kit macros, with the macros' own pin names. Every edge with ``ce_in`` high loads ``rd_out``
+  with the addressed word as it was before the edge, so a write shows the old word, and a write
+  replaces the whole word. This is the kit's model with its OR-ed write taken as an overwrite.
+  On an edge with ``ce_in`` low, which the wrappers give only in shift, ``rd_out`` holds, where
+  the kit's model makes it unknown. They use no system task.
 
 Verification
 ============
@@ -216,7 +219,7 @@ follows in the first cycle after the AHB reset.
 bench           runs                                                                    result
 ==============  ======================================================================  ========
 ``tb_infra``    synchronisers, reset synchroniser, clock gate, both SRAM wrappers fed   pass
-                from flops on ``clk``, two seeds
+                from flops on ``clk`` with the old word expected on a write, two seeds
 ``tb_csr``      clk at 1.25 ns (two phases), 1.252 ns and 1.246 ns (phase drift),       pass
                 2.502 ns and 5.002 ns, about 12,000 hclk cycles each
 ``tb_csr_x``    Icarus, four-state: both resets, register reads, a write, SNAP, then    pass

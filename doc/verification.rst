@@ -368,11 +368,20 @@ Mutants
 signoff draws 30 mutants over the RTL and 20 more in control logic, and a mutant is caught when
 one run fails or hangs. The run at NPAIR = 2 catches 28 of 30 over all modules and 18 of 20 in
 control logic, against bars of 26 and 14, with 94.2 % of lines and 93.2 % of branches covered.
-The ambiguous run catches a bit of array A's best-state tree stuck at 1 (signoff's mutant 12), and
-the scan-mode part of ``reset_core`` catches the synchronizer bypass held in reset (mutant 21).
+``lowrate`` catches a constant of a branch-metric unit (signoff's mutant 12), and ``reset_core``
+catches the synchronizer bypass held in reset (mutant 21).
+
+The SRAM models load the read data on a write with the word from before the write, as the kit's
+behavioural model does (design review, F1). With them ``ahb`` catches the delay line's capture
+enable stuck at 1 (mutant 6), which survived the earlier models, at the first decoded bit of its
+``r34`` stream (reliability 0 against 8). The write enable of delay macro 0 stuck at 1
+(mutant 20), which the earlier models caught, now survives. Every other mutant of the draw has
+the verdict that it had with the earlier models.
+
 The survivors below were studied one by one. None of them changes what the ports show within the
 specification and the macro models, so they have no test. The probes were a copy of the bench,
-never committed, that read the named signals in all 12 runs.
+never committed, that read the named signals in all 12 runs. Mutant 20 follows from the order of
+the delay line's accesses and had no probe.
 
 .. list-table::
    :header-rows: 1
@@ -381,15 +390,13 @@ never committed, that read the named signals in all 12 runs.
    * - mutant
      - change
      - why no run sees it
-   * - 6
-     - ``sova_dly``, ``capture`` stuck at 1, so the pair register reloads a slot in every cycle
-     - In the macro model that the bench and signoff use, the read data holds until the next
-       read, and every read also moves ``capture_slot`` and ``capture_macro``. The extra loads
-       write the value that the slot already holds. A probe found the slot equal to the macro
-       output in every cycle outside a capture, except 24 cycles in ``reset_core``. There a core
-       reset had cut a fetch between its read and its capture, and the next fetch loads the slot
-       before array B starts. A macro that drives the old word on a write, as the kit's
-       behavioural model does, would let this mutant corrupt array B's pairs.
+   * - 20
+     - ``sova_sram_256x32`` of ``u_delay0``, ``we_in`` stuck at 1, so every read of that macro
+       also writes the last accepted pair at the read address
+     - Pair k is written once, read once in pair order, and its word is next written by pair
+       k + 512. Both counts restart at 0 with a core reset. The read returns the word from before
+       the edge, so it is correct, and the word that the extra write spoils is never read again.
+       The earlier models caught this mutant because their read data did not change on a write.
    * - 28
      - ``sova_csr``, the settle count runs 4, 2, 0 instead of 4, 3, 2, 1, 0
      - The count holds the configuration and snapshot handshakes after ``ahb_hresetn`` until the

@@ -16,9 +16,11 @@ module fakeram7_128x64 (
       memory[addr_in] <= wd_in;
   end
 
-  // READ, held until the next read
+  // READ
+  // A write also loads rd_out, with the word from before the write, as the kit's model does.
+  // Unlike that model, rd_out holds on an edge with ce_in low, which the wrapper gives only in shift.
   always_ff @(posedge clk) begin
-    if (ce_in && !we_in)
+    if (ce_in)
       rd_out <= memory[addr_in];
   end
 

@@ -203,11 +203,15 @@ module tb_infra;
   logic [31:0] narrow_model [0:255];
   logic [63:0] wide_expect;
   logic [31:0] narrow_expect;
-  logic        read_done = 1'b0;
+  logic        wide_known [0:127];
+  logic        narrow_known [0:255];
+  logic        wide_judged = 1'b0;
+  logic        narrow_judged = 1'b0;
   int          wide_macro_edges = 0;
   int          narrow_macro_edges = 0;
   int          reads = 0;
   int          writes = 0;
+  int          judged_writes = 0;                // writes whose old word is compared
 
   always_ff @(posedge clk) begin
     scan_en <= scan_en_next;
@@ -241,16 +245,30 @@ module tb_infra;
   always @(posedge u_sram_narrow.macro_clk) narrow_macro_edges++;
 
   // reference, on the values before the edge
+  // As in the kit's model, every enabled edge loads the read data with the addressed word as it
+  // was before the edge, a write included. A word never written has no expected value.
+  initial begin
+    for (int i = 0; i < 128; i++)
+      wide_known[i] = 1'b0;
+    for (int i = 0; i < 256; i++)
+      narrow_known[i] = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (ram_ce && !scan_en) begin
+      wide_expect = wide_model[ram_addr[6:0]];
+      narrow_expect = narrow_model[ram_addr];
+      wide_judged = wide_known[ram_addr[6:0]];
+      narrow_judged = narrow_known[ram_addr];
       if (ram_we) begin
         wide_model[ram_addr[6:0]] = ram_wdata;
         narrow_model[ram_addr] = ram_wdata[31:0];
+        wide_known[ram_addr[6:0]] = 1'b1;
+        narrow_known[ram_addr] = 1'b1;
         writes++;
+        if (wide_judged && narrow_judged)
+          judged_writes++;
       end else begin
-        wide_expect = wide_model[ram_addr[6:0]];
-        narrow_expect = narrow_model[ram_addr];
-        read_done = 1'b1;
         reads++;
       end
     end
@@ -264,9 +282,9 @@ module tb_infra;
     logic shift_was = 1'b0;
     for (int cycle = 0; cycle < 3000; cycle++) begin
       @(negedge clk);
-      if (read_done && wide_rdata !== wide_expect)
+      if (wide_judged && wide_rdata !== wide_expect)
         fail($sformatf("128x64 read %h, expected %h", wide_rdata, wide_expect));
-      if (read_done && narrow_rdata !== narrow_expect)
+      if (narrow_judged && narrow_rdata !== narrow_expect)
         fail($sformatf("256x32 read %h, expected %h", narrow_rdata, narrow_expect));
       if (wide_macro_edges - counted != int'(ram_ce_edge | scan_en_edge))
         fail("macro clock does not follow ce and scan_en");
@@ -285,8 +303,8 @@ module tb_infra;
     @(negedge clk);
     ce_next = 1'b0;
     scan_en_next = 1'b0;
-    if (reads < 500 || writes < 500)
-      fail($sformatf("SRAM traffic too thin: %0d reads, %0d writes", reads, writes));
+    if (reads < 500 || writes < 500 || judged_writes < 500)
+      fail($sformatf("SRAM traffic too thin: %0d reads, %0d writes, %0d of them judged", reads, writes, judged_writes));
   endtask
 
   // ce and scan_en as the last edge saw them
@@ -314,6 +332,7 @@ module tb_infra;
     test_sram();
     if (errors != 0)
       $fatal(1, "tb_infra: %0d errors", errors);
+    $display("tb_infra: %0d SRAM reads, %0d writes, %0d of them judged", reads, writes, judged_writes);
     $display("PASS tb_infra");
     $finish;
   end
