@@ -1,0 +1,2 @@
+read_db $::env(POWER_ODB)
+write_verilog $::env(POWER_NETLIST)
