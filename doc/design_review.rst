@@ -7,7 +7,8 @@ requirements and the plan. They worked concrete cases through it and reported fa
 could show. A second reading of the plan and the requirements later added cases R10 to R13, and
 a review of the change of size from NPAIR = 4 to NPAIR = 2 added R14 to R17. Each
 fault below is fixed in the specification, and each has the test or run that covers it. Test names
-are runs of the top-level testbench (``+test=NAME``, see the verification plan).
+are runs of the top-level testbench (``+test=NAME``, see the verification plan). Rows named F come
+from a review of the built block, and their fix is in the RTL or the documents that the row names.
 
 .. list-table::
    :header-rows: 1
@@ -163,4 +164,44 @@ are runs of the top-level testbench (``+test=NAME``, see the verification plan).
      - NPAIR is set once, in ``sova_pkg``, and the units, the testbench, the model's timing and
        the flow read it there. The bench derives its source patterns and contract from it.
      - every top-level run at NPAIR = 2 with FIGURE npair; the front unit benches at NPAIR = 2
+       and 4
+   * - F1
+     - The SRAM models that the testbenches and signoff use left ``rd_out`` unchanged on a write,
+       while the kit's model loads it with the addressed word as it was before the write. A unit
+       that reads the macro output in a cycle after a write to that macro, expecting the last
+       read word, would pass every run and fail on the macro. The delay line's capture enable
+       stuck at 1 (mutant 6) survived only because of this.
+     - moderate
+     - Every enabled edge of the models loads ``rd_out`` with the word from before the edge, a
+       write included, and a write replaces the whole word (these macros have no write mask).
+       They equal the kit's model, with its OR-ed write taken as an overwrite, on 20,000 random
+       enabled edges of the 256x32. No unit depends on the held word, so the units are unchanged.
+       ``tb_infra`` now expects the old word on a write.
+     - every top-level run and coverage; mutants, where ``ahb`` catches mutant 6 and the delay
+       macro's write enable stuck at 1 (mutant 20) now survives; the back, csr, front and acs unit
+       benches; the four-state run. ``tb_infra`` fails on the old models
+   * - F2
+     - The power sources that sign-off reads (``signoff/sova_dec.power.toml``) named the
+       floorplan of a trial variant as their source, not the build that sign-off judges, and
+       ``check-feeds`` only held each landing to a strap and each rail to the edges. A file
+       written from another floorplan whose landings happened to sit on straps would pass.
+     - minor
+     - The file is written from the floorplan of variant ``main``. ``check-feeds`` also fails
+       when the landings differ from those that the feed model gives for the judged floorplan.
+       The landings themselves are unchanged, since both floorplans hold the same grid.
+     - ``make check-feeds`` on the release floorplan; its self-test, which now also leaves one
+       landing out and must see the check fail
+   * - F3
+     - ``sova_pkg`` gave the size as 2 or 4 and the top elaborated at either, but the 4-pair top
+       fails its overrun run. With the input buffer full, array A runs up to two iterations behind
+       the accepted pairs, and ``sova_pcu`` stops on its check that the ML bits of an iteration
+       arrive before its start. Synthesis and the flow would build such a block without a sign of
+       this.
+     - moderate
+     - ``sova_dec`` stops elaboration at any NPAIR but 2 with a ``$fatal`` that gives the reason,
+       until a 4-pair build passes every run (front units note, Latency as built). The package
+       comment says that the units take 2 and 4 and the top 2 only. No cell changes at NPAIR = 2.
+     - Verilator, Yosys ``read_slang`` with the flow's options and the four-state check stop at
+       NPAIR = 4 with the message and build at 2; ``scripts/checks/rtl_equiv.sh`` proves the top
+       at NPAIR = 2 equivalent to the one before the change; the front unit benches at NPAIR = 2
        and 4

@@ -202,6 +202,7 @@ with ``scan_en`` on the gate's test input, and the array's ``fresh`` input is a 
 enable on the free clock. The other gates (trace-back, delay line, path compare with the release
 buffers, monitor, SRAMs) sit inside their units and are opened by ``rst`` and ``scan_en`` in the
 same way. ``scan_out`` is tied to 0 and ``scan_in`` is unread until scan insertion rewires them.
+The top elaborates at NPAIR = 2 only (see Latency as built).
 
 Latency as built
 ================
@@ -241,3 +242,10 @@ accept rule on buffer space breaks this margin: with the input buffer full, arra
 iterations (24 cycles) behind the accepted pairs, and the overrun run of the top-level testbench,
 built with NPAIR = 4, stops on ``sova_pcu``'s check that the ML bits of an iteration arrive before
 its start. A 4-pair build needs a longer delay line or a smaller accept limit, and is not built.
+
+The units elaborate at NPAIR = 2 and 4, and the front unit testbenches run at both sizes. The top
+level accepts only 2 until a 4-pair build passes every run. At any other value ``sova_dec`` stops
+elaboration with a ``$fatal`` that gives this reason, which ends a Verilator build, the flow's
+``read_slang``, the four-state check and an Icarus elaboration. Verilator treats the
+elaboration ``$fatal`` as a warning, so a build with ``-Wno-fatal`` goes through and its
+simulation stops at time 0 on a second ``$fatal`` with the same text.

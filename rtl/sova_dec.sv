@@ -32,6 +32,18 @@ module sova_dec #(
   output logic [7:0]  scan_out
 );
 
+  // SIZE CHECK
+  // Only NPAIR = 2 has passed every top-level run, so elaboration stops at any other size.
+  // An elaboration $fatal is only a warning in Verilator, which -Wno-fatal lets through, so the
+  // simulation also stops at time 0.
+  if (NPAIR != 2) begin : size_check
+    localparam string REASON = "sova_dec is verified at NPAIR = 2 only. At NPAIR = 4 the overrun run of the top-level testbench fails the ML bit order check in sova_pcu.";
+
+    $fatal(1, REASON);
+
+    initial $fatal(1, REASON);
+  end
+
   // CORE RESET
   logic rst;
 

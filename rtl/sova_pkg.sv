@@ -2,8 +2,9 @@
 package sova_pkg;
 
   // SIZE
-  // ACS pairs a stage: 2 or 4. The one place where the size is set; the units, the bench, the
-  // reference model's timing and the flow read it from here.
+  // ACS pairs a stage. The one place where the size is set; the units, the bench, the reference
+  // model's timing and the flow read it from here. The units are built for 2 and 4, but the top
+  // stops elaboration at any size but 2, the only one that passes every top-level run.
   localparam int NPAIR = 2;
 
   // PAIR AND STREAM
