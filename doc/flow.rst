@@ -102,9 +102,11 @@ at NPAIR = 4.
 
 The outline was set from this netlist and is held in ``SOVA_CORE_SIZE`` (``flow/config.mk``,
 width and height in um), so that the bump landings stay valid while the RTL changes. The hook
-still derives the 46 % core from each netlist and reports it beside the one in use, and
-``check-floorplan`` fails when the utilization leaves 45 to 47 %. A new outline needs
-``make feeds`` to place the landings again. The outline is fixed at RTL freeze.
+still derives the 46 % core from each netlist and reports it beside the one in use.
+``check-floorplan`` fails on any other core than 204.714 x 102.330 um and on a utilization above
+47 %. The clock gates that synthesis inserts since release 1.1 replace about 3,900 hold
+multiplexers, so the utilization at the floorplan fell to 42.1 % with the same outline. A new
+outline needs ``make feeds`` to place the landings again. The outline is fixed at RTL freeze.
 
 Floorplan
 =========
@@ -429,7 +431,7 @@ Checks
 =========================  ================================================================
 target                     holds the design to
 =========================  ================================================================
-``check-floorplan``        utilization 0.46 +- 0.01 at the floorplan, 2:1 outline, macro count,
+``check-floorplan``        the frozen core, utilization at most 0.47, 2:1 outline, macro count,
                            roles, orientation, flush edges and 5 um channels, pin edges and
                            layers, 8 chains (7 on ``clk``, 1 on ``hclk``, one domain each,
                            ending on their own ``scan_out``, within 2 flops of each other),
@@ -701,3 +703,79 @@ A trial on the same netlist with the SE pin of array A's clock gate tied to 0 fa
 2, the chains that pass through that array. A gate whose own enable stays high throughout the
 shift would not show a lost SE pin, however. The simulation has no delays, so hold in shift is
 left to sign-off's timing of the ``shift`` mode.
+
+Power estimate before routing
+=============================
+
+``make power-estimate`` gives the power of a database before routing at the activity of the
+top-level bench's workload, so that a change can be judged at placement or after the clock tree.
+It reads ``<stage>.odb`` of the variant (``POWER_STAGE``, default ``4_cts``), or the database
+named by ``POWER_ODB``, and works in ``build/power/<variant>/<stage>/``. It is our own estimate.
+The power figure of the block is sign-off's.
+
+- ``scripts/power/netlist.tcl`` writes the netlist of the database with OpenROAD, clock tree and
+  hold buffers included.
+- The cells are simulated with the models of the scan shift check (the kit's TT Liberty through
+  Yosys, our clock-gate model and ``rtl/models/``). Verilator builds the top-level bench on that
+  netlist under ``scripts/power/workload_trace.sv``, which dumps the activity as SAIF, and runs
+  ``+test=workload`` with ``clk`` at 1.25 ns and ``hclk`` as the bench drives it (2.502 ns).
+  Every flop, latch and SRAM word starts from a random value. The run must end with ``BENCH
+  PASS``, or the estimate fails.
+- ``scripts/power/report.tcl`` reads the TT Liberty of the flavours in the netlist and the
+  fakeram views, ``constraints/func.sdc`` with propagated clocks from the clock tree stage on,
+  and the wires as the placement estimate of the platform's ``setRC.tcl``, or a SPEF
+  (``POWER_SPEF``). It reads the SAIF with the scope ``power_workload/bench/dut`` and reports
+  power.
+- The estimate fails when fewer than 95 % of the pins get their activity from the simulation.
+- Each SRAM instance gets the 3.0 mW of the specification's power limit added, taken from the
+  limits file.
+
+The result is one line, with the groups of OpenSTA's report (clock network, registers,
+combinational logic, macros) as sign-off gives them::
+
+   POWER_ESTIMATE total_mw=49.77 clock_mw=7.17 sequential_mw=8.39 combinational_mw=4.87 macro_mw=29.34
+
+A table by our own groups follows. The clock network is the clock gates and every buffer and
+inverter that drives a clock net, hold buffers are the instances named ``hold*``, and the
+combinational count includes taps and fillers. ``--activity`` reuses the SAIF of an earlier run,
+for a change that keeps the netlist's instance names.
+
+Verilator writes the package ``sova_pkg`` as a second top instance after the bench, which
+OpenSTA's SAIF reader rejects, so the script drops every top instance after the first.
+
+On the CTS database with a copy of its activity that lacks the cells whose names begin with an
+underscore, 47,014 of 184,358 pins (25.5 %) had activity and the estimate failed, as it must. A
+database that does not exist fails too.
+
+Run time
+--------
+
+On the release 1.0 CTS database a run took 25 minutes: the Verilator build 7.5 minutes on 3
+threads, the workload 15 minutes on one thread and the report under 2 minutes. A run with
+``--activity`` takes about a minute. Most of the
+simulation is spent in Verilator's SAIF writer, which updates the activity of every change, so
+its runtime library is built at -O2 and the design's C++ at -O0.
+
+Calibration
+-----------
+
+We ran the estimate on the release 1.0 build and compared it with sign-off's power of that build
+(the workload at TT, extracted parasitics):
+
+==================  =========  ==================  ======================  ==========
+group, mW           sign-off   final, sign-off's   clock tree, placement   difference
+                               SPEF                estimate
+==================  =========  ==================  ======================  ==========
+total               49.58      49.57               49.77                   +0.4 %
+clock network       7.00       7.00                7.17                    +2.4 %
+sequential          8.36       8.36                8.39                    +0.4 %
+combinational       4.87       4.87                4.87                    0.0 %
+macro               29.35      29.34               29.34                   0.0 %
+==================  =========  ==================  ======================  ==========
+
+On the final database with sign-off's extraction every standard cell agrees with sign-off's
+figure to within 0.3 uW. The SRAMs show no switching power here, against 14 uW for all eight in
+sign-off's report. The CTS database has 1,149
+hold buffers against 1,808 after the ECO, and its clock nets are estimated from placement, which
+reads 0.17 mW more clock power than the routed tree. The CTS estimate is thus 0.19 mW (0.4 %)
+above the final figure.

@@ -40,6 +40,13 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
+# CLOCK GATES
+# flow/synth.tcl puts every set of at least 4 flops with one load enable behind an ICGx2
+# whose SE takes scan_en. The port registers have a reset or no enable, so none is gated.
+export SYNTH_SCRIPT = $(SOVA_ROOT)/flow/synth.tcl
+export SOVA_CG_CELL = ICGx2_ASAP7_75t_L
+export SOVA_CG_MIN_FLOPS = 4
+
 export SKIP_REPORT_METRICS ?= 0
 
 # LATER STAGES

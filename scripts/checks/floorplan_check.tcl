@@ -62,8 +62,12 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-judge floorplan/utilization [expr {abs($utilization - 0.46) <= 0.01}] \
-  [format "%.3f (cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um), target 0.46" \
+# The outline is the one fixed at the RTL freeze. The clock gates of synthesis took the
+# hold multiplexers out after it, so the utilization may lie below the 46 % that sized it.
+judge floorplan/outline [expr {abs($core_width - 204.714) < 0.001 && abs($core_height - 102.330) < 0.001}] \
+  [format "core %.3f x %.3f um, frozen 204.714 x 102.330 um" $core_width $core_height]
+judge floorplan/utilization [expr {$utilization <= 0.47}] \
+  [format "%.3f (cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um), at most 0.47" \
     $utilization $cell_area $macro_area $core_width $core_height]
 set ratio [expr {$core_width / $core_height}]
 judge floorplan/aspect [expr {abs($ratio - 2.0) <= 0.02}] [format "width over height %.3f, target 2" $ratio]
