@@ -63,7 +63,8 @@ bank use per segment            cycles
 ==============================  ===============================================================
 sweep reads, each bank          23 (rows a+45 down to a, two a cycle)
 row writes, each bank           8
-segment time at the full rate   38.4, so each bank is busy 31 cycles in 38.4 (81 %)
+segment time at the full rate   64 at NPAIR = 2, so each bank is busy 31 cycles in 64 (48 %);
+                                38.4 at NPAIR = 4 (81 %)
 ==============================  ===============================================================
 
 ML bits and metric differences

@@ -61,6 +61,18 @@ Synthesis maps at the slow corner (``CORNER = WC``), and every later stage loads
 - ``DONT_USE_CELLS`` is set on make's command line, since the platform overwrites it in its own
   ``config.mk``. It adds DFFHQx4 to the platform's list because DFFHQx4 has no scan twin.
 - The front end is slang (``SYNTH_HDL_FRONTEND = slang``), and the design is flattened.
+- ``flow/synth.tcl`` runs the stock script with Yosys's ``clockgate`` ahead of flop mapping.
+  Every set of at least 4 flops that share a clock and a load enable goes behind an
+  ICGx2_ASAP7_75t_L (``SOVA_CG_MIN_FLOPS``), in place of the hold multiplexer in front of each
+  flop. Yosys leaves the gate's SE pin open, and the script ties it to ``scan_en``, as in
+  ``sova_clock_gate``, so that every chain shifts. At c32d122 this gives 197 gates for 3,900
+  flops, beside the 14 gates of the RTL. No port register is gated, since each has a reset or no
+  enable.
+
+The clock gates come from the power report of release 1.0 (run ``power_1.0``). There, 3,530
+flops in groups that load in fewer than 5 % of the cycles took a clock edge in every cycle, 3.3
+mW with their clock pins, and their leaf buffers about 1.9 mW more. The gates removed about
+3,900 multiplexers, so the block has 43,138 cells at placement against 50,631 in release 1.0.
 
 Core size
 =========
@@ -314,7 +326,13 @@ only loads of their gates' outputs and stay on the register tree.
 
 - ``flow/cts_pre.tcl`` sets the clock wires to M5's resistance. The platform's estimate of
   51 ohm/um is for thin layers, while the tree is routed on M4 and M5 at about 19 ohm/um.
-- The tree uses BUFx12_ASAP7_75t_L only (``CTS_BUF_LIST``).
+- The tree uses BUFx12_ASAP7_75t_L only, and leaf clusters hold up to 30 sinks within 60 um
+  (``CTS_ARGS``). The tree builder's own clustering gave leaves of 11 sinks on average in
+  release 1.0, and behind the 197 gates of synthesis it built 1,312 buffers. With the larger
+  clusters it built 1,059, and the power estimate after the tree fell from 44.73 to 43.25 mW
+  (clock network 5.25 to 3.78 mW). The largest sink slew estimated at SS rose from 52.5 to
+  60.0 ps, against the limit of 60 ps at TT. A leaf of BUFx4 instead (variant cgb) put the port
+  registers 81 ps after the mean arrival, over the 62.5 ps budget, and was dropped.
 - Before the tree, each SRAM's clock gate is moved 3 um in front of its macro's clock pin. Left
   where the placer put it, beside its enable logic, one gate drove the pin over 26 fF with a
   78 ps edge and clocked the macro 27 ps after the flops that feed it.
