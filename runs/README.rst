@@ -200,3 +200,12 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   --release`` on that build gave SIGNOFF PASS (29 passed, with ``record``). The ECO's 14 ps
   target put 609 buffers in and left +11.2 ps at FF. See ``release_1.0.rst`` and the layout
   picture ``final_ceed6bb.png``.
+
+- ``power_1.0``: the power of release 1.0 by group, unit, clock gate, register group and SRAM,
+  from sign-off's power and activity files of that build. No flow stage ran. See
+  ``power_1.0.rst``.
+
+- ``cg``, ``cgb``, ``cgc`` and ``cgd``: the flow with clock gates at synthesis (``cg``), taken
+  through placement and the clock tree, and three trees on the ``cg`` placement: BUFx4 leaves
+  (``cgb``), leaf clusters of up to 30 sinks within 60 um (``cgc``) and ``-balance_levels``
+  (``cgd``). Each tree was judged with the power estimate at the workload. See ``power_1.1.rst``.
