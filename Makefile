@@ -83,8 +83,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
+# The final report's first hook swaps the flavour of clock leaf buffers whose edge misses
+# the slew limit at TT after routing.
 $(RESULTS)/6_final.gds: $(STAMPS)/final $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+	$(ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_clock_slew.tcl do-finish do-gds
 
 # CHECKS
 early: $(RESULTS)/3_place.odb
