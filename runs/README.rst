@@ -209,3 +209,9 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   through placement and the clock tree, and three trees on the ``cg`` placement: BUFx4 leaves
   (``cgb``), leaf clusters of up to 30 sinks within 60 um (``cgc``) and ``-balance_levels``
   (``cgd``). Each tree was judged with the power estimate at the workload. See ``power_1.1.rst``.
+
+- ``candidate_1.1``: the flow of 685ee8e (clock gates, tree clusters, one SLVT clock leaf) from a
+  clean checkout with an empty build folder, to GDS and through the whole sign-off. Power is
+  43.2 mW against 49.6 mW in release 1.0. Sign-off failed ``electrical`` on seven pins of one
+  net at the fast corner, and hold at FF is +9.7 ps, so it is not released. See
+  ``candidate_1.1.rst`` and the layout picture ``final_685ee8e.png``.

@@ -183,7 +183,8 @@ The estimates below are scaled from the figures above, and none was built or run
 - Clock gates on the quiet storage (queue rows, row ring, flag ring, result buffer, trace values,
   ML FIFO, input buffer): those 2,700 flops take about 2.5 mW, and their leaf buffers about
   1.9 mW (0.71 uW a sink). A gate per entry or row would save about 4 mW. Q is only a lower
-  bound of how often an entry loads, so this is an upper estimate. It changes the frozen RTL.
+  bound of how often an entry loads, so this is an upper estimate. Made as an RTL change, it
+  would change the frozen RTL. Clock gates that synthesis inserts on the load enables need none.
 - Smaller leaf buffers: the leaf BUFx12 drive 11 sinks each. Their internal power is 3.1 mW of
   their 5.3, and BUFx6f or BUFx4 take 0.48 or 0.34 of BUFx12's internal energy in the kit's
   Liberty, so about 1.5 to 2 mW. The tree then must be rebalanced against the 11.2 ps of hold at FF.

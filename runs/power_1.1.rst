@@ -35,32 +35,32 @@ Before and after the tree
 
 Power estimates after the tree (mW, TT, workload run, placement parasitics):
 
-=====================  ===========  =====  =====
-group                  release 1.0  cg     cgc
-=====================  ===========  =====  =====
-clock network            6.92       5.07   3.70
-registers                8.39       5.54   5.54
-combinational            4.97       4.54   4.44
-hold buffers             0.15       0.24   0.24
-SRAMs (own)              5.34       5.34   5.34
-SRAM allowance          24.00      24.00  24.00
-total                   49.77      44.73  43.25
-=====================  ===========  =====  =====
+=====================  ===========  ======  ======
+group                  release 1.0  cg      cgc
+=====================  ===========  ======  ======
+clock network          6.92         5.07    3.70
+registers              8.39         5.54    5.54
+combinational          4.97         4.54    4.44
+hold buffers           0.15         0.24    0.24
+SRAMs (own)            5.34         5.34    5.34
+SRAM allowance         24.00        24.00   24.00
+total                  49.77        44.73   43.25
+=====================  ===========  ======  ======
 
 The clock report of each tree database (slow corner, placement parasitics, clock wires as M5):
 
-=============================  ===========  =====  =====  =====
-item                           release 1.0  cg     cgb    cgc
-=============================  ===========  =====  =====  =====
-clock gates                    14           211    211    211
-tree buffers and inverters     822          1,312  1,633  1,059
-dummy loads                    581          620    759    353
-insertion delay, mean (ps)     372.2        458.5  515.6  460.4
-skew over all registers (ps)   86.3         119.4  167.9  145.7
-port registers from mean (ps)  46.4         49.3   81.0   47.4
-sink slew, largest (ps)        44.1         52.5   52.5   60.0
-hold buffers of the tree stage 1,149        2,881  3,518  2,835
-=============================  ===========  =====  =====  =====
+=============================  ===========  ======  ======  ======
+item                           release 1.0  cg      cgb     cgc
+=============================  ===========  ======  ======  ======
+clock gates                    14           211     211     211
+tree buffers and inverters     822          1,312   1,633   1,059
+dummy loads                    581          620     759     353
+insertion delay, mean (ps)     372.2        458.5   515.6   460.4
+skew over all registers (ps)   86.3         119.4   167.9   145.7
+port registers from mean (ps)  46.4         49.3    81.0    47.4
+sink slew, largest (ps)        44.1         52.5    52.5    60.0
+tree-stage hold buffers        1,149        2,881   3,518   2,835
+=============================  ===========  ======  ======  ======
 
 The registers lost a third of their power and the clock network almost half. In the cgc
 estimate's activity, 178 of the 211 gates are open in fewer than 5 % of the ``clk`` cycles, 22
@@ -68,6 +68,15 @@ in 5 to 50 % and 6 in 50 to 80 %. The five open more often are those of the RTL 
 arrays A and B, the path-compare unit, the delay unit and the trace-back unit (94 to 99.8 %), so
 every gate of synthesis closes at least a fifth of the time. The gates' own
 clock pins and the buffers behind them count in the clock network.
+
+After routing
+=============
+
+The build of cgc's flow from a clean checkout (run ``candidate_1.1``) read 43.15 mW at sign-off,
+0.1 mW under the estimate after its tree: clock network 3.67 mW, registers 5.52 mW,
+combinational 4.61 mW and the SRAMs 29.35 mW. The design's own part fell from 25.6 to 19.2 mW,
+25 % less, against the 15 % of the target. That build is not signed off (see
+``candidate_1.1.rst``).
 
 Judged and left
 ===============
