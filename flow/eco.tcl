@@ -1,14 +1,16 @@
 # ECO REPAIR AFTER ROUTING
 # Reads the routed database and the SPEF that the extraction session wrote from it,
-# repairs hold (and setup, where it misses its margin) at both corners, legalizes the new
-# and resized cells with every other cell locked, unroutes the nets whose pins changed or
-# moved, routes them again globally, and writes the database for flow/eco_route.tcl.
-# Where both margins hold already, it writes only the SDC and a file named "unchanged".
+# repairs slew and capacitance with a margin below the library limits, then hold (and
+# setup, where it misses its margin) at both corners, legalizes the new and resized cells
+# with every other cell locked, unroutes the nets whose pins changed or moved, routes them
+# again globally, and writes the database for flow/eco_route.tcl.
+# Where nothing changes, it writes only a file named "unchanged".
 set start [clock seconds]
 set work $::env(ECO_WORK)
 set output $::env(ECO_OUTPUT)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
+set slew_margin $::env(ECO_SLEW_MARGIN)
 set_thread_count $::env(ECO_THREADS)
 file mkdir $work
 
@@ -30,22 +32,6 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
-set hold_ok 1
-set setup_ok 1
-foreach corner {slow fast} {
-  if {[worst_slack -corner $corner -min] < $hold_margin} { set hold_ok 0 }
-  if {[worst_slack -corner $corner -max] < $setup_margin} { set setup_ok 0 }
-}
-
-# NOTHING TO REPAIR
-if {$hold_ok && $setup_ok} {
-  puts "eco: hold is at least $hold_margin ps and setup at least $setup_margin ps at both corners,\
-        so the routed database is copied through unchanged"
-  close [open $work/unchanged w]
-  puts "eco repair done in [expr {[clock seconds] - $start}] s"
-  exit
-}
-
 # STATE AS ROUTED
 remove_fillers
 set masters [dict create]
@@ -61,13 +47,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# REPAIR
+# SLEW AND CAPACITANCE
+# The placement's repair estimated wires from placement. With routed parasitics a few
+# long nets come close to the 320 ps slew limit of the library (a 67-load write-data net
+# read 323 ps at FF in run candidate_1.1), so the limits are repaired again here, with a
+# margin that covers the difference between this extraction and sign-off's.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+
+# HOLD AND SETUP
+# Judged after the slew repair, whose new buffers may change either.
+set hold_ok 1
+set setup_ok 1
+foreach corner {slow fast} {
+  if {[worst_slack -corner $corner -min] < $hold_margin} { set hold_ok 0 }
+  if {[worst_slack -corner $corner -max] < $setup_margin} { set setup_ok 0 }
+}
 set margins [list -hold -hold_margin $hold_margin]
 if {!$setup_ok} {
   lappend margins -setup -setup_margin $setup_margin -repair_tns 100
 }
-repair_timing {*}$margins -verbose
+if {!$hold_ok || !$setup_ok} {
+  repair_timing {*}$margins -verbose
+}
 
 set changed [dict create]
 set added 0
@@ -84,6 +86,13 @@ foreach inst [$block getInsts] {
 }
 set kinds [dict create]
 dict for {name inst} $changed { dict incr kinds [[$inst getMaster] getName] }
+if {$added == 0 && $resized == 0} {
+  puts "eco: no slew, capacitance, hold or setup repair was needed, so the routed\
+        database is copied through unchanged"
+  close [open $work/unchanged w]
+  puts "eco repair done in [expr {[clock seconds] - $start}] s"
+  exit
+}
 puts "eco repair: $added cells added, $resized resized ([join [lmap {master count} [lsort -stride 2 $kinds] {string cat $count " " $master}] {, }])"
 
 # LEGALIZE NEW AND RESIZED CELLS

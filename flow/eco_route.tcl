@@ -6,8 +6,11 @@
 # unrouted nets on their new guides. The router leaves routed nets alone in its first
 # pass and may move them later to clear a marker, for which it keeps their guides. A
 # pin whose old wire ends in one tile while all its access points lie in the next stops
-# the router (DRT-1231) on a net that the repair did not touch: that net is unrouted as
-# well and the router starts again, at most five times.
+# the router (DRT-1231) on a net that the repair did not touch. The session then adds
+# that net to the list in ECO_EXTRA_NETS and ends with exit code 3, and mk/eco.mk starts
+# a new session from the repaired database with the listed nets unrouted as well, at
+# most five times. A restart in the same session kept what the failed route had left
+# (markers rose from 1,683 to 2,946 and 4,204 over three starts in run candidate_1.1).
 # ECO_REROUTE=all: every signal wire is destroyed and the router routes the whole block
 # on the guides of global routing, as the route stage does.
 set start [clock seconds]
@@ -20,6 +23,22 @@ set block [ord::get_db_block]
 proc unroute {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# NETS THAT EARLIER SESSIONS FOUND WITHOUT ACCESS
+set extra {}
+if {$mode eq "touched" && [file exists $::env(ECO_EXTRA_NETS)]} {
+  set handle [open $::env(ECO_EXTRA_NETS)]
+  set extra [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+foreach name $extra {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 85 "net $name of $::env(ECO_EXTRA_NETS) is not in the design" }
+  unroute $net
+}
+if {[llength $extra] > 0} {
+  puts "eco route: [llength $extra] nets unrouted for pins that lost their access: [join $extra { }]"
 }
 
 set unrouted 0
@@ -41,23 +60,23 @@ set_routing_layers -signal M2-M7
 set args [list -droute_end_iter 64 -verbose 1 -output_drc $work/drc_$mode.rpt]
 proc route {args} {
   global block mode
-  set restarts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$mode ne "touched"
-        || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]
-        || [incr restarts] > 5} {
-      error $message
-    }
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} return
+  if {$mode eq "touched"
+      && [regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
     set slash [string last / $pin]
     set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] \
                  findITerm [string range $pin [expr {$slash + 1}] end]]
-    unroute [$iterm getNet]
-    puts "eco route: restart $restarts, [[$iterm getNet] getName] is unrouted for $pin"
+    set name [[$iterm getNet] getName]
+    set handle [open $::env(ECO_EXTRA_NETS) a]
+    puts $handle $name
+    close $handle
+    puts "eco route: $name is listed for a new session, for $pin"
+    exit 3
   }
+  error $message
 }
 route {*}$args
 

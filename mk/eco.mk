@@ -3,18 +3,23 @@
 # SDC of global routing), repairs timing with parasitics extracted from the routed wires,
 # and writes 5_route.odb and its SDC, which the final stage reads.
 #
-# Four openroad sessions, each with a log of its own:
+flow/eco.sh runs the ECO in rounds of four kinds of openroad session, each with a log:
 #   before  extraction and slack of the routed database (flow/eco_timing.tcl)
 #   repair  repair with that extraction, legalization of the new and resized cells, the
 #           changed nets unrouted and routed again globally (flow/eco.tcl)
 #   route   detailed route of the unrouted nets only, with every other wire kept
-#           (flow/eco_route.tcl, ECO_REROUTE=touched). If that does not end with zero
-#           markers, every signal wire is destroyed and the router runs again on the
-#           guides (ECO_REROUTE=all). Then fill and supply connections.
-#   after   extraction and slack of the result (flow/eco_timing.tcl)
-# When the routed database already meets both margins at both corners, it is copied
-# through unchanged. The SDC goes through unchanged, and the ECO times with it as
-# sign-off does (flow/eco_constraints.tcl).
+#           (flow/eco_route.tcl, ECO_REROUTE=touched). A session that meets a pin
+#           without access (DRT-1231) lists its net and ends with code 3, and a new
+#           session starts from the repaired database with the listed nets unrouted
+#           too, up to five restarts, each with a log of its own. If the touched route
+#           does not end with zero markers, every signal wire is destroyed and the
+#           router runs again on the guides (ECO_REROUTE=all). Then fill and supply
+#           connections.
+#   after   extraction and slack of the result (flow/eco_timing.tcl), which the next
+#           round's repair reads
+# A round whose repair changes nothing ends the ECO, so a routed database that meets
+# every margin is copied through unchanged. The SDC goes through unchanged, and the ECO
+# times with it as sign-off does (flow/eco_constraints.tcl).
 ECO_DIR := build/flow/objects/asap7/sova_dec/$(FLOW_VARIANT)/eco
 ECO_LOGS := build/flow/logs/asap7/sova_dec/$(FLOW_VARIANT)
 ECO_INPUT := $(RESULTS)/5_3_fillcell.odb
@@ -27,18 +32,23 @@ ECO_THREADS ?= $(NUM_CORES)
 # extraction and sign-off's (0.2 ps seen at the worst endpoint).
 ECO_HOLD_MARGIN ?= 14
 ECO_SETUP_MARGIN ?= 0
+# Slew and capacitance margin, in percent of the library limits (320 ps, 23.04 fF): the
+# routed write-data net of run candidate_1.1 read 319.5 ps at SS and 323.2 ps at FF in
+# sign-off, so the ECO repairs every pin above 288 ps.
+ECO_SLEW_MARGIN ?= 10
+# Rounds: the second repairs what the first one's placement estimates hid (flow/eco.sh).
+ECO_ROUNDS ?= 2
 ECO_OUTPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
 eco_setting = $$(sed -n 's/^$(1): //p' $(ECO_DIR)/settings.txt)
 
-ECO_RUN = ECO_PLATFORM=$(PLATFORM_DIR) ECO_THREADS=$(ECO_THREADS) \
+ECO_ENV = ECO_PLATFORM=$(PLATFORM_DIR) ECO_THREADS=$(ECO_THREADS) \
           ECO_SLOW_LIBS="$(call eco_setting,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call eco_setting,FAST_LIB_FILES)" \
-          ECO_RCX_RULES="$(call eco_setting,RCX_RULES)" \
-          openroad -threads $(ECO_THREADS) -exit -no_splash
+          ECO_RCX_RULES="$(call eco_setting,RCX_RULES)" ECO_FILL_CELLS="$(call eco_setting,FILL_CELLS)"
 
 $(STAMPS)/eco: $(STAMPS)/route $(ECO_DIR)/settings.txt FORCE
-	@$(STAMP) $@ --text "$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN)" $(filter-out FORCE,$^) \
-	  flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/eco_constraints.tcl mk/eco.mk
+	@$(STAMP) $@ --text "$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ROUNDS)" $(filter-out FORCE,$^) \
+	  flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/eco_constraints.tcl mk/eco.mk
 
 # SETTINGS FROM THE FLOW
 $(ECO_DIR)/settings.txt: flow/config.mk flow/cts.mk flow/route.mk $(PLATFORM_DIR)/.built
@@ -50,31 +60,13 @@ $(ECO_DIR)/settings.txt: flow/config.mk flow/cts.mk flow/route.mk $(PLATFORM_DIR
 	grep -q '^FILL_CELLS: .' $@.tmp
 	mv $@.tmp $@
 
-ECO_ROUTE = ECO_INPUT=$(ECO_DIR)/repaired.odb ECO_OUTPUT=$(RESULTS)/5_route.odb ECO_WORK=$(ECO_DIR) \
-            ECO_FILL_CELLS="$(call eco_setting,FILL_CELLS)" $(ECO_RUN) flow/eco_route.tcl
-
 $(ECO_OUTPUTS) &: $(STAMPS)/eco $(ECO_INPUT)
 	mkdir -p $(ECO_LOGS) $(ECO_DIR)
-	rm -f $(ECO_OUTPUTS) $(ECO_DIR)/repaired.odb $(ECO_DIR)/unchanged $(ECO_LOGS)/5_4_eco_*.log
-	ECO_LABEL=before ECO_ODB=$(ECO_INPUT) ECO_SDC=$(ECO_INPUT_SDC) ECO_SPEF=$(ECO_DIR)/before.spef \
-	  $(ECO_RUN) flow/eco_timing.tcl > $(ECO_LOGS)/5_4_eco_before.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/5_4_eco_before.log; exit 1; }
-	ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(ECO_INPUT_SDC) ECO_SPEF=$(ECO_DIR)/before.spef \
-	  ECO_OUTPUT=$(ECO_DIR)/repaired.odb ECO_WORK=$(ECO_DIR) ECO_DONT_USE="$(DONT_USE)" \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(ECO_RUN) flow/eco.tcl > $(ECO_LOGS)/5_4_eco_repair.log 2>&1 \
-	  || { tail -30 $(ECO_LOGS)/5_4_eco_repair.log; exit 1; }
-	if [ -e $(ECO_DIR)/unchanged ]; then \
-	  cp $(ECO_INPUT) $(RESULTS)/5_route.odb; \
-	else \
-	  ECO_REROUTE=touched $(ECO_ROUTE) > $(ECO_LOGS)/5_4_eco_route.log 2>&1 \
-	  || { tail -5 $(ECO_LOGS)/5_4_eco_route.log; \
-	       ECO_REROUTE=all $(ECO_ROUTE) > $(ECO_LOGS)/5_4_eco_route_all.log 2>&1; } \
-	  || { rm -f $(ECO_OUTPUTS); tail -30 $(ECO_LOGS)/5_4_eco_route_all.log; exit 1; }; \
-	fi
+	rm -rf $(ECO_OUTPUTS) $(ECO_DIR)/round* $(ECO_LOGS)/5_4_eco_*.log
+	ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(ECO_INPUT_SDC) ECO_OUTPUT=$(RESULTS)/5_route.odb \
+	  ECO_DIR=$(ECO_DIR) ECO_LOGS=$(ECO_LOGS) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  $(ECO_ENV) bash flow/eco.sh || { rm -f $(ECO_OUTPUTS); exit 1; }
 	cp $(ECO_INPUT_SDC) $(RESULTS)/5_route.sdc
-	ECO_LABEL=after ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc \
-	  ECO_SPEF=$(ECO_DIR)/after.spef \
-	  $(ECO_RUN) flow/eco_timing.tcl > $(ECO_LOGS)/5_4_eco_after.log 2>&1 \
-	  || { rm -f $(ECO_OUTPUTS); tail -20 $(ECO_LOGS)/5_4_eco_after.log; exit 1; }
 	grep -h "^eco" $(ECO_LOGS)/5_4_eco_*.log
