@@ -6,12 +6,12 @@
 #
 # A round extracts its input (flow/eco_timing.tcl; from round 2 on, the extraction that
 # ended the round before), repairs (flow/eco.tcl), routes the changed nets
-# (flow/eco_route.tcl) and extracts the result. The repair estimates every net that it
-# changes from placement, and such an estimate can be far from the routed wire: in run
-# eco_rounds a hold buffer on one branch of a 13 fF net made its driver read 65 ps where
-# the routed net gave 48 ps, and the other branch's endpoint, left at +8.2 ps, was taken
-# for +26 ps. The next round starts from the extraction of the routed result and repairs
-# what the estimate hid. A round whose repair changes nothing ends the ECO.
+# (flow/eco_route.tcl) and extracts the result. The repair estimates from placement every
+# net that it changes, and in run eco_rounds also one that it left with its pins: a 13 fF
+# net read 49 ps of driver delay before the repair and 65 ps after it, so an endpoint on
+# it, taken for +26 ps, stayed at +8.2 ps. The next round starts from the extraction of
+# the routed result and repairs what the estimates hid. A round whose repair changes
+# nothing ends the ECO.
 set -u
 ECO_RUN="openroad -threads $ECO_THREADS -exit -no_splash"
 log() { echo "$*"; }

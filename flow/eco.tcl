@@ -27,8 +27,13 @@ set_dont_use $::env(ECO_DONT_USE)
 
 # PARASITICS FROM THE ROUTED WIRES
 # The SPEF comes from the extraction session ahead of this one. The resizer estimates
-# the nets that it changes from placement, and the SPEF annotates every other net.
-estimate_parasitics -placement
+# the nets that it changes from placement, and the SPEF annotates every other net. A
+# database that the ECO routed itself (the input of a second round) counts as routed,
+# and there a placement estimate stops repair_design (EST-0104, inconsistent parasitics
+# state), so the resizer keeps its own source for the changed nets.
+if {![design_is_routed]} {
+  estimate_parasitics -placement
+}
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
