@@ -385,23 +385,39 @@ block read 0.2 ps at ``u_rmu.rel_erase[0]`` (a scan link) and 0.9 to 1.7 ps at t
 snapshot registers. At the SRAM data pins the gap was 15 ps. Wider uncertainties only move the
 gap, so the ECO stage repairs with the extracted parasitics instead.
 
-``make eco`` (``mk/eco.mk``) runs four openroad sessions on the routed database:
+``make eco`` (``mk/eco.mk``) runs ``flow/eco.sh``, which repairs in up to two rounds
+(``ECO_ROUNDS``) of openroad sessions on the routed database:
 
 - ``flow/eco_timing.tcl`` extracts the routed block with the seven-layer rules, reads the SPEF
   into both corners and reports slack.
-- ``flow/eco.tcl`` reads that SPEF and repairs hold to 14 ps at both corners, and setup when it
-  misses 0. The block must keep 10 ps at the fast corner, since a top's flat timing reads hold
-  inside a block 4 to 6 ps worse. The other 4 ps cover what the repair loses once its changed
-  nets are routed, since it estimates them from placement (a 12 ps target, in the run of
-  a2e5ac8 below, ended at 10.5 ps), and the gap between this extraction and sign-off's.
-  Every cell that was there before is locked while the new and resized cells are legalized, and
-  the nets whose pins changed or moved lose their wires and are routed again globally.
+- ``flow/eco.tcl`` reads that SPEF and first repairs slew and capacitance with a margin of
+  10 % under the library limits (``ECO_SLEW_MARGIN``): the placement's repair estimates wires
+  from placement, and in run ``candidate_1.1`` a 67-load write-data net read 319.5 ps at SS and
+  323.2 ps at FF in sign-off, against the 320 ps limit. It then repairs hold to 14 ps at both
+  corners, and setup when it misses 0. The block must keep 10 ps at the fast corner, since a
+  top's flat timing reads hold inside a block 4 to 6 ps worse. The other 4 ps cover what the
+  repair loses once its changed nets are routed, since it estimates them from placement (a
+  12 ps target, in the run of a2e5ac8 below, ended at 10.5 ps), and the gap between this
+  extraction and sign-off's. Every cell that was there before is locked while the new and
+  resized cells are legalized, and the nets whose pins changed or moved lose their wires and
+  are routed again globally.
 - ``flow/eco_route.tcl`` routes those nets in detail, with every other wire and guide kept, and
   fails on a marker, an unrouted net or an antenna violation. Where the router stops on a pin
-  without an access point (DRT-1231), that pin's net is unrouted too and the router starts
-  again. If the touched nets cannot be routed clean, every signal wire is destroyed and the
-  block is routed again on its guides. Fill and decap cells are then placed again.
+  without an access point (DRT-1231), the session lists that pin's net and ends, and a new
+  session starts from the repaired database with the listed nets unrouted as well, up to five
+  times. A restart in the same session kept what the failed route had left: its first pass
+  read 1,683, 2,946 and 4,204 markers over three starts in run ``candidate_1.1``, against
+  1,700 at each start in new sessions (run ``eco_rounds``). If the touched nets cannot be
+  routed clean, every signal wire is destroyed and the block is routed again on its guides.
+  Fill and decap cells are then placed again.
 - ``flow/eco_timing.tcl`` extracts and reports the result.
+
+The second round reads the extraction that ended the first. The repair estimates from placement
+every net that it changes, and in run ``eco_rounds`` also one that it left with its pins: the
+13 fF net from ``u_acs_a.u_reu.row_data[29]`` to a scan-out gate and to the trace-back unit's
+write data was read with 49 ps of driver delay before the repair and 65 ps after it, so the
+endpoint ``u_tbu.write_data[29]``, taken for +26 ps, stayed at +8.2 ps and read +7.8 ps after
+the first round. A round whose repair changes nothing ends the ECO.
 
 The ECO times with the flow's SDC, except that the SRAM clock pins take their clock's own hold
 uncertainty (``flow/eco_constraints.tcl``), as sign-off does. The flow SDC gives those pins

@@ -215,3 +215,9 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   43.2 mW against 49.6 mW in release 1.0. Sign-off failed ``electrical`` on seven pins of one
   net at the fast corner, and hold at FF is +9.7 ps, so it is not released. See
   ``candidate_1.1.rst`` and the layout picture ``final_685ee8e.png``.
+
+- ``eco_rounds``: the ECO stage of 03dc288 on the routed database of ``candidate_1.1``. The slew
+  repair took the failing write-data net, and the touched route ended clean in its third new
+  session. Hold at FF ended at +7.8 ps on a path that the repair had taken for +26 ps, from a
+  placement estimate of an unchanged net, which led to the ECO's second round. See
+  ``eco_rounds.rst``.
