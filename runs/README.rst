@@ -146,6 +146,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router), 0 (deck)
      - 9,810 (47 %)
+   * - release_1.1
+     - f242fcf
+     - GDS with two ECO rounds, whole sign-off and ``--release``
+     - +141.7 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,406 of standard cells (sign-off)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -221,3 +230,9 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   session. Hold at FF ended at +7.8 ps on a path that the repair had taken for +26 ps, from a
   placement estimate of an unchanged net, which led to the ECO's second round. See
   ``eco_rounds.rst``.
+
+- ``release_1.1``: release 1.1, commit 0f18c9b, built by a clean clone of cf8271c with an empty
+  build folder. The ECO's slew repair took the write-data net that failed ``electrical`` in
+  ``candidate_1.1``, and its second round left hold at FF at +13.6 ps in sign-off. ``make
+  signoff`` and ``--release`` gave SIGNOFF PASS at 43.16 mW against 49.58 mW in release 1.0.
+  See ``release_1.1.rst`` and the layout picture ``final_0f18c9b.png``.

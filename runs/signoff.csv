@@ -3,19 +3,19 @@ sova_dec,bench_cycles_per_bit,4
 sova_dec,bench_latency_cycles,1030
 sova_dec,bench_latency_steps,257
 sova_dec,bench_npair,2
-sova_dec,cell_area_um2,6941.29
+sova_dec,cell_area_um2,6405.55
 sova_dec,core_area_um2,20948.4
 sova_dec,cycles_per_bit_to_target,1
 sova_dec,die_area_um2,21616.3
 sova_dec,excepted_endpoints,624
 sova_dec,exceptions,9
-sova_dec,hold_slack_ns,0.011211
+sova_dec,hold_slack_ns,0.013577
 sova_dec,latency_cycles_to_target,0.804688
 sova_dec,latency_spread_steps,0
 sova_dec,max_delays_ns,11.25
 sova_dec,period_ns,1.25
-sova_dec,power_mw,49.5833
-sova_dec,setup_slack_ns,0.189924
-sova_dec,synth_cells,49738
-sova_dec,timed_endpoints,30940
-sova_dec,wire_length_um,238789
+sova_dec,power_mw,43.1633
+sova_dec,setup_slack_ns,0.141734
+sova_dec,synth_cells,41496
+sova_dec,timed_endpoints,31334
+sova_dec,wire_length_um,215093
