@@ -9,17 +9,18 @@ its core at 800 MHz and its AHB-Lite slave at 400 MHz. It decodes one bit every 
 SoC carries two copies. These notes give what the chip needs to place, feed, clock, constrain
 and test them.
 
-The figures in these notes come from release 1.0 (commit ceed6bb, run ``release_1.0``): a
-clean-checkout ``make signoff`` of the NPAIR = 2 block that gave SIGNOFF PASS, and a ``--release``
-sign-off of the same build that gave SIGNOFF PASS with the release bars. Setup is +189.9 ps (SS)
-and hold +11.2 ps (FF).
+The figures in these notes come from release 1.1 (commit 0f18c9b, run ``release_1.1``): a
+clean-checkout build of the NPAIR = 2 block whose ``make signoff`` gave SIGNOFF PASS, and a
+``--release`` sign-off of the same build that gave SIGNOFF PASS with the release bars. Setup is
++141.7 ps (SS) and hold +13.6 ps (FF). Release 1.0 (commit ceed6bb, run ``release_1.0``) had
++189.9 ps and +11.2 ps, with the same outline, pins and grid.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views from the routed database into ``build/views/<variant>/``, and
 ``make check-views`` checks them. The abstract, the three timing models and the SDC of release
-1.0 are also committed in ``views/``.
+1.1 are also committed in ``views/``.
 
 ========================  ===============================================================
 file                      content
@@ -36,8 +37,8 @@ file                      content
 ========================  ===============================================================
 
 The fakeram macros have no layout, so their cells are empty in the GDS. The SRAM layouts must
-be merged at the top. Sign-off's DRC of release 1.0 found no marker outside the classes that a
-stock block has (14,346 markers in 14 stock rules).
+be merged at the top. Sign-off's DRC of release 1.1 found no marker outside the classes that a
+stock block has (15,270 markers in 15 stock rules; 14,346 in 14 in release 1.0).
 
 Abstract
 ========
@@ -123,18 +124,18 @@ Static drop
 =====  =================  ==========================================================
 rail   drop               worst instance
 =====  =================  ==========================================================
-VDD    2.05 % (14.4 mV)   competitor SRAM C1 (``u_pcu.u_cmp1.u_macro``), north-east
-VSS    1.80 % (12.6 mV)   survivor SRAM S1 (``u_tbu.u_surv1.u_macro``), south
+VDD    2.00 % (14.0 mV)   competitor SRAM C1 (``u_pcu.u_cmp1.u_macro``), north-east
+VSS    1.76 % (12.3 mV)   survivor SRAM S1 (``u_tbu.u_surv1.u_macro``), south
 =====  =================  ==========================================================
 
-The figures are from release 1.0, as a share of the 0.70 V supply of the typical corner, with
-49.6 mW of power at the activity of the testbench's workload run. Each SRAM is taken as 3 mW on top of its Liberty clock energy, so the
+The figures are from release 1.1, as a share of the 0.70 V supply of the typical corner, with
+43.16 mW of power at the activity of the testbench's workload run. Each SRAM is taken as 3 mW on top of its Liberty clock energy, so the
 power and the drop are estimates (see Corners).
 
 In a hierarchy the limit of 2.5 % per rail is shared between the levels, because their drops add.
 The block's sign-off measures the drop from the M7 feed points down, and the chip adds its own
 drop from the bumps to those points. The top must keep its drop within what the block leaves,
-which at the figures of release 1.0 is 0.45 % on VDD and 0.70 % on VSS. The block has so
+which at the figures of release 1.1 is 0.50 % on VDD and 0.74 % on VSS. The block has so
 far been held to the whole 2.5 %, so any larger share for the top means a tighter limit for the
 block and another sign-off.
 
@@ -159,8 +160,9 @@ is timed on one clock, except ``scan_en`` and ``scan_mode``, which reach both.
 ``clk`` has one tree from its pin, and the insertion delay of each clock is in the timing models
 as clock-tree-path arcs. The ``sym_`` and ``dec_`` registers are clocked within 30 ps of each other
 at every corner, and every port register lies within 5 % of the period of its clock's mean
-arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Release 1.0 measured a spread of 26.7, 21.0
-and 22.9 ps at SS, FF and TT, and a port register up to 48.5 ps from the mean at SS.
+arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Release 1.1 measured a spread of 8.9, 8.7
+and 8.4 ps at SS, FF and TT, and a port register up to 56.1 ps from the mean at SS (release 1.0:
+26.7, 21.0 and 22.9 ps, and 48.5 ps).
 
 The insertion delay from each clock pin to the clock pins of the block's registers and SRAMs, for
 a rising edge, as the timing models give it (``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -169,13 +171,15 @@ arcs), is:
 =========  ==============  ==============  ==============
 clock      SS              TT              FF
 =========  ==============  ==============  ==============
-``clk``    269 to 363 ps   202 to 279 ps   164 to 231 ps
-``hclk``   89 to 98 ps     68 to 75 ps     56 to 62 ps
+``clk``    302 to 465 ps   228 to 348 ps   186 to 282 ps
+``hclk``   94 to 119 ps    72 to 90 ps     59 to 74 ps
 =========  ==============  ==============  ==============
 
-A top that balances its clocks to the block should aim at the mean arrival at the block's port
-registers, 336.6 ps on ``clk`` and 121.0 ps on ``hclk`` at SS (201.5 and 69.6 ps at FF, 250.5
-and 88.3 ps at TT, from the project's clock report), since the port budgets count from it.
+A top that balances its clocks to the block should aim at the arrival at the block's port
+registers, 469.3 to 478.2 ps on ``clk`` and 130.6 to 135.9 ps on ``hclk`` at SS (277.8 to 286.4
+and 74.1 to 79.6 ps at FF, 347.1 to 355.5 and 94.7 to 100.0 ps at TT, from the project's clock
+report of release 1.1), since the port budgets count from it. The mean over all registers of
+``clk`` is 422.1 ps at SS, 312.8 ps at TT and 250.7 ps at FF.
 
 Resets
 ------
@@ -308,7 +312,7 @@ Only the flops of the ``rst_n`` synchronizer are unscanned, and ``scan_mode`` by
 tester drives the internal reset from ``rst_n`` directly. The scan flops have QN only, so every
 link inverts and a chain of odd length returns its input inverted. Shift timing is in
 ``constraints/shift.sdc``, because the timing models cover the functional mode only. The shift
-simulation of release 1.0 passed on all eight chains.
+simulation of release 1.1 passed on all eight chains, as it did in release 1.0.
 
 Corners
 =======
@@ -331,9 +335,10 @@ groups with a ``voltage_map``. ``rst_n`` has a setup arc only, and ``scan_en``, 
 The fakeram Liberty has one typical view, which both corners read, and the block's constraints
 derate its delays by 10 % each way instead. These figures rest on it and are estimates:
 
-- the slack of paths that start or end at an SRAM (release 1.0),
-- the power of 49.6 mW, in which each SRAM is taken as 3 mW plus its clock energy,
-- the static drop of 2.05 % on VDD and 1.80 % on VSS, which follows from that power.
+- the slack of paths that start or end at an SRAM (release 1.1; the worst hold at FF, +13.6 ps,
+  is at an SRAM data pin),
+- the power of 43.16 mW, in which each SRAM is taken as 3 mW plus its clock energy,
+- the static drop of 2.00 % on VDD and 1.76 % on VSS, which follows from that power.
 
 The port arcs of both models start or end at flops, so no SRAM arc enters them.
 
@@ -364,4 +369,4 @@ which reads the GDS with KLayout's Python module and counts every shape and text
 (90), V7 (75), V8 (85), V9 (95) and the pad layer (96), in any datatype and in every cell of the
 file. The layer numbers come from the platform's KLayout technology and DRC deck. Any shape fails
 the check. Its self-test adds a 1 x 1 um box on M9 in a cell below the top and must fail, and so
-must a missing file. Release 1.0 has 0 shapes above M7.
+must a missing file. Release 1.1 has 0 shapes above M7, as release 1.0 had.
