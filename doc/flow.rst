@@ -419,6 +419,14 @@ write data was read with 49 ps of driver delay before the repair and 65 ps after
 endpoint ``u_tbu.write_data[29]``, taken for +26 ps, stayed at +8.2 ps and read +7.8 ps after
 the first round. A round whose repair changes nothing ends the ECO.
 
+A database that is routed in detail counts as routed for the resizer, the stage's own input as
+well as a round's result, and there ``flow/eco.tcl`` reads only the SPEF: with a placement
+estimate ahead of ``read_spef``, ``repair_design`` stopped in the second round with EST-0104
+(inconsistent parasitics state). The comment in ``flow/eco.tcl`` names only the second round's
+input; in run ``release_1.1`` round 1 also ran without the estimate (686 cells against 616 in
+run ``eco_rounds``, and +13.8 ps at FF after it against +7.8 ps). In that run round 2 put in 5
+BUFx2 and ended at +13.9 ps in the flow's extraction and +13.6 ps in sign-off.
+
 The ECO times with the flow's SDC, except that the SRAM clock pins take their clock's own hold
 uncertainty (``flow/eco_constraints.tcl``), as sign-off does. The flow SDC gives those pins
 18 ps, so that repair ahead of routing leaves the SRAM pins near the margin and the ECO needs few
