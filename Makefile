@@ -49,7 +49,7 @@ final: $(RESULTS)/6_final.gds
 FORCE:
 
 $(STAMPS)/synth: FORCE
-	@$(STAMP) $@ --text "$(DONT_USE)" scripts/platform/build_platform.py $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth.tcl
+	@$(STAMP) $@ --text "$(DONT_USE)" scripts/platform/build_platform.py $(RTL_FILES) $(SDC_FILES) flow/config.mk flow/synth.tcl flow/synth_keep.tcl
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	@$(STAMP) $@ $< flow/floorplan.mk flow/core_size.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl

@@ -76,9 +76,9 @@ set_output_delay {*}$fabric_reference -max 1250 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_reference -min 0 [get_ports {scan_out[7]}]
 
 # CORE RESET
-# rst_n is asynchronous and has no input delay. Its timed paths end on the reset
-# synchroniser's first flop, the only flop with an asynchronous reset, and assertion
-# must reach it within one core cycle.
+# rst_n is asynchronous and has no input delay. Its timed paths end on the flops with
+# an asynchronous reset (the reset synchroniser's first stage and acknowledge chain, and in test
+# the acknowledges), and assertion must reach them within one core cycle.
 set reset_synchroniser [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_synchroniser
 # Release is resynchronised, so the asynchronous input has no hold check.

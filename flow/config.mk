@@ -39,6 +39,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_CANONICALIZE_TCL = $(SOVA_ROOT)/flow/synth_keep.tcl
 
 # CLOCK GATES
 # flow/synth.tcl puts every set of at least 4 flops with one load enable behind an ICGx2

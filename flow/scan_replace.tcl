@@ -5,9 +5,10 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} { utl::error FLW 30 "scan_en drives no net" }
 
 # RESET SYNCHRONISER
-# Its first flop is the only one with an asynchronous reset. The flops that follow
-# it directly (through buffers or inverters at most) are its later stages and stay
-# unscanned too, since scan_mode bypasses the whole synchroniser.
+# The flops with an asynchronous reset are its first stage, its acknowledge chain
+# and the two handshake acknowledges. The flops that follow them directly (through
+# buffers or inverters at most) are its later stages and stay unscanned too, since
+# scan_mode bypasses the whole synchroniser.
 proc register_behind {iterm} {
   for {set depth 0} {$depth < 8} {incr depth} {
     set net [$iterm getNet]

@@ -14,6 +14,7 @@ module sova_csr (
   output logic [31:0] ahb_hrdata,
   input  logic        clk,
   input  logic        rst,
+  input  logic        ack_enable,
   output logic        cfg_new,
   output logic        cfg_check,
   output logic [2:0]  cfg_period,
@@ -276,6 +277,7 @@ module sova_csr (
   sova_csr_core u_core (
     .clk(clk),
     .rst(rst),
+    .ack_enable(ack_enable),
     .cfg_req(cfg_req),
     .cfg_hold_check(cfg_hold_check),
     .cfg_hold_period(cfg_hold_period),

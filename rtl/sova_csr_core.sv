@@ -2,6 +2,7 @@
 module sova_csr_core (
   input  logic        clk,
   input  logic        rst,
+  input  logic        ack_enable,
 
   // configuration from the hclk side
   input  logic        cfg_req,
@@ -38,9 +39,11 @@ module sova_csr_core (
 );
 
   logic cfg_req_seen;
+  logic cfg_taken;
   logic cfg_capture;
   logic cfg_clear;
   logic snap_req_seen;
+  logic snap_taken;
   logic snap_capture;
 
   // CONFIGURATION CAPTURE
@@ -51,16 +54,25 @@ module sova_csr_core (
     .q(cfg_req_seen)
   );
 
-  assign cfg_capture = cfg_req_seen & !cfg_ack & !rst;
+  assign cfg_capture = cfg_req_seen & !cfg_taken & !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_ack <= 1'b0;
+      cfg_taken <= 1'b0;
       cfg_new <= 1'b0;
     end else begin
-      cfg_ack <= cfg_req_seen;
+      cfg_taken <= cfg_req_seen;
       cfg_new <= cfg_capture;
     end
+  end
+
+  // The acknowledge to hclk is a copy of cfg_taken that ack_enable clears at once.
+  // Capture reads cfg_taken, so no enable here sees the asynchronous clear.
+  always_ff @(posedge clk or negedge ack_enable) begin
+    if (!ack_enable)
+      cfg_ack <= 1'b0;
+    else
+      cfg_ack <= cfg_req_seen & !rst;
   end
 
   always_ff @(posedge clk) begin
@@ -83,13 +95,20 @@ module sova_csr_core (
     .q(snap_req_seen)
   );
 
-  assign snap_capture = snap_req_seen & !snap_ack & !rst;
+  assign snap_capture = snap_req_seen & !snap_taken & !rst;
 
   always_ff @(posedge clk) begin
     if (rst)
+      snap_taken <= 1'b0;
+    else
+      snap_taken <= snap_req_seen;
+  end
+
+  always_ff @(posedge clk or negedge ack_enable) begin
+    if (!ack_enable)
       snap_ack <= 1'b0;
     else
-      snap_ack <= snap_req_seen;
+      snap_ack <= snap_req_seen & !rst;
   end
 
   // No reset on the held counters, because hclk may be taking them while the core is reset.

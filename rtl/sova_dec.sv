@@ -46,12 +46,14 @@ module sova_dec #(
 
   // CORE RESET
   logic rst;
+  logic ack_enable;    // clears the handshake acknowledges
 
   sova_reset_sync u_rst_sync (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_mode (scan_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .ack_enable(ack_enable)
   );
 
   // Scan insertion rewires scan_out and reads scan_in.
@@ -86,6 +88,7 @@ module sova_dec #(
     .ahb_hrdata     (ahb_hrdata),
     .clk            (clk),
     .rst            (rst),
+    .ack_enable     (ack_enable),
     .cfg_new        (cfg_new),
     .cfg_check      (cfg_check),
     .cfg_period     (cfg_period),
