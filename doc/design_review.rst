@@ -124,8 +124,9 @@ from a review of the built block, and their fix is in the RTL or the documents t
        the D logic of synchronous-reset flops and the clock-gate enables without timing. A flop
        such as ``dec_valid`` can go metastable, and a stopped gate can emit a runt pulse.
      - serious
-     - Only the synchronizer's first flop is cleared asynchronously. The other two sample it, so
-       the internal reset both rises and falls after a ``clk`` edge.
+     - Only the synchronizer's first flop and its acknowledge chain (F4) are cleared
+       asynchronously. The second and third flops sample the first without a reset, so the
+       internal reset both rises and falls after a ``clk`` edge.
      - signoff crossings (the raw reset reaches only the synchronizer) and timing (every path
        from the internal reset is a timed ``clk`` path)
    * - R14
@@ -205,3 +206,26 @@ from a review of the built block, and their fix is in the RTL or the documents t
        NPAIR = 4 with the message and build at 2; ``scripts/checks/rtl_equiv.sh`` proves the top
        at NPAIR = 2 equivalent to the one before the change; the front unit benches at NPAIR = 2
        and 4
+   * - F4
+     - At power-up ``rst_n`` is low and ``clk`` need not run. The synchronizer's later flops
+       have no reset, so the internal reset keeps their power-up value until the second ``clk``
+       edge, and the clk side of the register file runs unreset for up to two edges. With SNAP
+       written while ``rst_n`` was low, the core could capture the power-up counters and
+       acknowledge, and the hclk side took them. The transfer of the defaults after the AHB
+       reset ended in the same way before the core reset and was never applied.
+     - serious
+     - A second chain of two flops in the synchronizer is cleared at once by ``rst_n``. Its
+       output ``ack_enable`` clears ``cfg_ack`` and ``snap_ack``
+       asynchronously, so no acknowledge leaves the core from power-up until the internal reset
+       has been asserted at a ``clk`` edge. The hclk side then waits, and the core captures
+       again once its reset has ended. The core may load its holding registers in those first
+       edges, and its reset or the later capture overwrites them. R13 still holds. Capture and
+       every synchronous reset read ``cfg_taken`` and ``snap_taken``, synchronously reset copies
+       of the acknowledges, and ``ack_enable`` reaches only the two asynchronous clears, whose
+       outputs feed only the hclk synchronizers. The clear is released at the second edge at which
+       ``rst_n`` is sampled high, one edge before ``rst`` falls, so both acknowledges still
+       sample a low D at the next edge. The release is a timed ``clk`` path.
+     - ``tb_csr_powerup`` (register file and reset synchronizer, random power-up states,
+       ``clk`` started after SNAP was written, and the transfer of the defaults), which fails
+       without the acknowledge chain; ``tb_infra`` (edges of ``ack_enable``); signoff crossings
+       and timing

@@ -186,9 +186,11 @@ Resets
 
 ``rst_n`` is the core reset, active low and asynchronous. It goes to a three-flop synchronizer
 whose first flop alone is cleared asynchronously, and the internal reset is asserted after the
-second ``clk`` edge that follows the fall. ``rst_n`` must be held low for at least 5 ``clk``
-cycles while ``clk`` runs. Its paths to the synchronizer must settle within one core period
-(1,250 ps, clock latency ignored), and it has no hold check.
+second ``clk`` edge that follows the fall. A two-flop chain beside it, also cleared at once,
+holds the register file's acknowledges to ``hclk`` low until the internal reset has acted, at
+power-up too. ``rst_n`` must be held low for at least 5 ``clk`` cycles while ``clk`` runs. Its
+paths to both chains must settle within one core period (1,250 ps, clock latency ignored), and
+it has no hold check.
 
 ``ahb_hresetn`` is the AHB reset. It is synchronous to ``hclk``, timed as an AHB input and used
 directly as the synchronous reset of the register file, so it must be low at one or more rising

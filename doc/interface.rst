@@ -119,7 +119,13 @@ Core reset
 ``rst_n`` alone clears the decoder. The first flop of the synchronizer is cleared at once, and the
 internal reset is asserted after the second ``clk`` edge that follows. ``dec_valid`` is low from
 then on and stays low until bit 0 of the new stream. Pairs in flight and bits not yet presented
-are lost. ``rst_n`` must be held low for at least 5 ``clk`` cycles while ``clk`` runs.
+are lost. ``rst_n`` must be held low for at least 5 ``clk`` cycles while ``clk`` runs, and
+``clk`` need not run before that.
+
+Power-up. The internal reset is unknown until the second ``clk`` edge after ``clk`` starts with
+``rst_n`` low. The register file's acknowledges are held low from power-up until it has acted,
+so a configuration transfer or snapshot that software starts before then waits for the core as
+described below.
 
 Opening. Number the ``clk`` edges after ``rst_n`` rises from 1, starting at the first edge at
 which the synchronizer's first flop samples ``rst_n`` high. Because ``rst_n`` is asynchronous,

@@ -56,13 +56,14 @@ The transfer then runs as follows:
    the holding registers ``cfg_hold_*`` (CHECK, PERIOD, X, Y, CLEAR) from the registers and raises
    ``cfg_req``. ``cfg_pending`` is cleared at the same edge.
 2. ``u_cfg_req_sync`` (two flops on ``clk``) brings the request across. On the first clk cycle
-   that shows it, with ``cfg_ack`` still low, ``u_core`` copies the held values into ``cfg_check``,
-   ``cfg_period``, ``cfg_x``, ``cfg_y`` and ``cfg_clear``, and raises ``cfg_ack`` and ``cfg_new``.
+   that shows it, with ``cfg_taken`` still low, ``u_core`` copies the held values into
+   ``cfg_check``, ``cfg_period``, ``cfg_x``, ``cfg_y`` and ``cfg_clear``, and raises ``cfg_taken``,
+   ``cfg_ack`` and ``cfg_new``.
    ``cnt_clear`` is ``cfg_new`` and the captured CLEAR bit.
 3. ``u_cfg_ack_sync`` (two flops on ``hclk``) brings the acknowledge back. ``cfg_req`` falls, and
    CFG_BUSY clears unless another write is pending.
-4. The core drops ``cfg_ack`` once it sees the request low. When the acknowledge is seen low on
-   ``hclk`` the next transfer may start.
+4. The core drops ``cfg_taken`` and ``cfg_ack`` once it sees the request low. When the
+   acknowledge is seen low on ``hclk`` the next transfer may start.
 
 A write during a transfer updates its register at once and sets ``cfg_pending`` again, so a
 second transfer follows and the core ends with the last values written. The holding registers
@@ -76,15 +77,19 @@ SNAP sets ``snap_pending`` unless a snapshot is already busy (SNAP_BUSY is ``sna
 
 1. ``snap_req`` rises on ``hclk``.
 2. After ``u_snap_req_sync``, ``u_core`` copies the four counters, ``synced`` and ``cfg_applied``
-   into ``snap_hold_*`` in one clk cycle and raises ``snap_ack``.
+   into ``snap_hold_*`` in one clk cycle and raises ``snap_taken`` and ``snap_ack``.
 3. After ``u_snap_ack_sync``, one hclk edge copies the held values into the snapshot registers
    and drops ``snap_req``, which ends SNAP_BUSY.
-4. ``snap_ack`` falls once the core sees the request low.
+4. ``snap_taken`` and ``snap_ack`` fall once the core sees the request low.
+
+``cfg_ack`` and ``snap_ack`` go only to the hclk side. Each is a copy of ``cfg_taken`` or
+``snap_taken`` that ``ack_enable`` from the reset synchronizer also clears asynchronously (see
+Resets), and capture reads the synchronous copy.
 
 Handshake registers
 ===================
 
-Only the request, the acknowledge, the synchroniser stages and the hclk control flags are reset.
+Only the requests, the acknowledges, the synchroniser stages and the hclk control flags are reset.
 No holding register or captured value is, so a reset of one side never changes a value that
 the other side may be capturing. The clk side also takes no capture while ``rst`` is high, so
 its outputs change only with a ``cfg_new`` pulse.
@@ -101,7 +106,8 @@ register                                  clock   reset                     role
 ``cfg_hold_*`` (19 bits)                  hclk    none                      held configuration
 ``u_core.u_cfg_req_sync``                 clk     ``rst``                   request, 2 stages
 ``u_core.u_snap_req_sync``                clk     ``rst``                   request, 2 stages
-``u_core.cfg_ack``, ``u_core.snap_ack``   clk     ``rst``                   acknowledge
+``u_core.cfg_taken``, ``snap_taken``      clk     ``rst``                   capture done
+``u_core.cfg_ack``, ``u_core.snap_ack``   clk     ``ack_enable`` (async)    acknowledge to hclk
 ``u_core.cfg_new``                        clk     ``rst``                   capture pulse
 ``u_core.cfg_*`` (19 bits)                clk     none                      captured configuration
 ``u_core.snap_hold_*`` (130 bits)         clk     none                      held counters
@@ -127,14 +133,22 @@ Resets
 
 Each side may be reset alone at any point of either handshake.
 
-- ``rst`` alone clears the clk-side request stages, acknowledges and ``cfg_new``. If the hclk
-  side still holds its request, the core sees it after the reset and captures the held values
-  (again, if it had taken them before), so a transfer or snapshot in progress completes. A snapshot taken after the reset
-  returns the cleared counters. The hclk side may still take a snapshot whose acknowledge was
-  already on its way. That is safe because the core reloads ``snap_hold_*`` only after the reset
-  has ended and its request synchroniser has filled again, at least 7 clk periods (8.75 ns) after
-  ``snap_ack`` fell, while the hclk side takes within 2 hclk periods (5 ns). This relies on ``rst``
-  lasting at least 5 clk cycles, the minimum that the interface specification sets for ``rst_n``.
+- ``rst_n`` alone clears ``cfg_ack`` and ``snap_ack`` at once through ``ack_enable``, and
+  ``rst`` then clears the clk-side request stages, ``cfg_taken``, ``snap_taken`` and
+  ``cfg_new``. If the hclk side still holds its request, the core sees it after the reset and
+  captures the held values (again, if it had taken them before), so a transfer or snapshot in
+  progress completes. A snapshot taken after the reset returns the cleared counters. The hclk
+  side may still end a handshake whose acknowledge its synchroniser sampled before ``rst_n``
+  fell. A snapshot then returns the counters from before the reset, and a transfer is undone by
+  the reset. Such a snapshot is still whole, because the core reloads ``snap_hold_*`` only
+  after the reset has ended and its request synchroniser has filled again, at least 7 clk
+  periods (8.75 ns) after ``snap_ack`` fell, while the hclk side takes within 2 hclk periods
+  (5 ns). This relies on ``rst_n`` lasting at least 5 clk cycles, the minimum that the interface
+  specification sets.
+- At power-up ``rst`` keeps the unknown state of the synchroniser's second and third flops until
+  the second ``clk`` edge, and the core may capture in those edges. ``ack_enable`` is low from
+  the start, so no acknowledge reaches ``hclk`` before ``rst`` has acted, and a transfer or
+  snapshot started while ``rst_n`` is low waits for the core as after any core reset.
 - ``ahb_hresetn`` alone returns the registers to their defaults, drops ``cfg_req`` and
   ``snap_req``, and leaves ``cfg_pending`` set, so the defaults go to the core as a transfer.
   This transfer does not set CFG_BUSY, so STATUS keeps its reset value of 0 unless software
@@ -178,16 +192,21 @@ qualified by the acknowledge    ``u_csr.u_core.snap_hold_bits``,   ``u_csr.snap_
 
 The first stage of every synchroniser is gated only by its own domain's reset (``rst`` on
 ``clk``, ``ahb_hresetn`` on ``hclk``), and only the second stage feeds logic. The capture enables
-are ``cfg_req_seen & !cfg_ack & !rst`` on ``clk`` and ``snap_req & snap_ack_seen`` on ``hclk``.
+are ``cfg_req_seen & !cfg_taken & !rst`` on ``clk`` and ``snap_req & snap_ack_seen`` on ``hclk``.
 
 Infrastructure wrappers
 =======================
 
 - ``sova_sync`` is a chain of ``STAGES`` flops (2 by default) with a synchronous reset.
-- ``sova_reset_sync`` has three flops. The first is cleared asynchronously by ``rst_n`` and
-  the other two sample it, so ``rst`` rises after the second ``clk`` edge and falls after the
-  third edge at which ``rst_n`` is sampled high. In scan mode ``rst`` is ``!rst_n``. These are
-  the only flops with an asynchronous reset.
+- ``sova_reset_sync`` has five flops. The first is cleared asynchronously by ``rst_n`` and
+  the second and third sample it without a reset, so ``rst`` rises after the second ``clk``
+  edge and falls after the third edge at which ``rst_n`` is sampled high. A second chain of two
+  flops, both cleared asynchronously by ``rst_n``, gives ``ack_enable``, which falls at once and
+  rises after the second edge at which ``rst_n`` is sampled high, one edge before ``rst``
+  falls. It drives only the asynchronous clears of ``cfg_ack`` and ``snap_ack``. In scan mode
+  ``rst`` is ``!rst_n`` and ``ack_enable`` is ``rst_n``. The first flop, the acknowledge chain
+  and the two acknowledges are the only flops with an asynchronous reset. The two chains' first
+  flops are equal, and synthesis keeps them apart so that each feeds only its own chain.
 - ``sova_clock_gate`` instantiates ``ICGx2_ASAP7_75t_L`` (pins ``CLK``, ``ENA``, ``SE``,
   ``GCLK``). It has twice the load limit of ICGx1 (92 fF against 46 fF) for 0.015 um2 more area,
   with the same clock-pin load. ``test_en`` drives ``SE``.
@@ -212,19 +231,33 @@ only with ``cfg_new``. All four counter inputs are derived from one count, so a 
 than one clk cycle breaks their relation. A check on the held data fails when a capture on either
 side comes less than one clk period (the crossing bound in the constraints) after the held value
 changed. Each reset is applied alone at every offset within a configuration transfer and within
-a snapshot (24 clk cycles for ``rst``, 16 hclk cycles for ``ahb_hresetn``), and a transfer
-follows in the first cycle after the AHB reset.
+a snapshot (24 clk cycles for ``rst_n``, 16 hclk cycles for ``ahb_hresetn``), and a transfer
+follows in the first cycle after the AHB reset. ``ack_enable`` is driven as the reset
+synchroniser drives it, falling two clk edges before ``rst`` rises and rising one edge before it
+falls.
 
-==============  ======================================================================  ========
-bench           runs                                                                    result
-==============  ======================================================================  ========
-``tb_infra``    synchronisers, reset synchroniser, clock gate, both SRAM wrappers fed   pass
-                from flops on ``clk`` with the old word expected on a write, two seeds
-``tb_csr``      clk at 1.25 ns (two phases), 1.252 ns and 1.246 ns (phase drift),       pass
-                2.502 ns and 5.002 ns, about 12,000 hclk cycles each
-``tb_csr_x``    Icarus, four-state: both resets, register reads, a write, SNAP, then    pass
-                each reset alone
-==============  ======================================================================  ========
+``tb_csr_powerup`` joins ``sova_reset_sync`` and ``sova_csr`` to a small core model whose counters
+and flags power up random, clear on ``rst`` and then count. Verilator gives every flop a random
+power-up value for each seed (``--x-initial unique``). ``rst_n`` is low and ``clk`` stopped from
+power-up, and ``clk`` starts at a random time and phase. In the first case SNAP is written while
+``rst_n`` is low, STATUS must read both busy bits set until the core has left reset, and the
+snapshot must return the cleared counters and flags. In the second, software writes nothing,
+and the transfer of the defaults must reach the core after its reset and be applied at a frame
+mark. In both, neither acknowledge synchroniser on ``hclk`` may see a 1 before ``rst`` falls.
+An event simulator applies an asynchronous clear only on an edge, so the bench drops ``rst_n``
+1 ps after power-up, which clears the asynchronous flops as power-up with ``rst_n`` low does.
+
+==================  ======================================================================  ========
+bench               runs                                                                    result
+==================  ======================================================================  ========
+``tb_infra``        synchronisers, reset synchroniser, clock gate, both SRAM wrappers fed   pass
+                    from flops on ``clk`` with the old word expected on a write, two seeds
+``tb_csr``          clk at 1.25 ns (two phases), 1.252 ns and 1.246 ns (phase drift),       pass
+                    2.502 ns and 5.002 ns, about 12,000 hclk cycles each
+``tb_csr_x``        Icarus, four-state: both resets, register reads, a write, SNAP, then    pass
+                    each reset alone
+``tb_csr_powerup``  200 power-up states for each of the two cases                           pass
+==================  ======================================================================  ========
 
 In ``tb_csr_x`` the AHB outputs, ``cfg_new`` and ``cnt_clear`` are known from the first cycle
 after the resets. ``cfg_check``, ``cfg_period``, ``cfg_x`` and ``cfg_y`` have no reset and are

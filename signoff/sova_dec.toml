@@ -64,7 +64,7 @@ reason = "scan flops replace the flops after the floorplan and the chains are st
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the three-flop sova_reset_sync"
+reason = "rst_n clears the first stage and the acknowledge chain of sova_reset_sync asynchronously, and both release on clk edges"
 
 [[crossing]]
 scheme = "other"

@@ -64,6 +64,7 @@ module tb_csr;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic        rst = 1'b1;
+  logic        ack_enable = 1'b0;
   logic        cfg_new;
   logic        cfg_check;
   logic [2:0]  cfg_period;
@@ -378,7 +379,7 @@ module tb_csr;
   always @(posedge hclk) begin
     if (dut.config_write)
       config_write_at = $time;
-    if (dut.snap_write)
+    if (dut.snap_write && !dut.snap_busy)
       snap_write_at = $time;
     if (dut.snap_take)
       snap_taken_at = $time;
@@ -388,11 +389,19 @@ module tb_csr;
   always @(posedge cfg_new) cfg_new_rose_at = $time;
 
   // COMMON TASKS
+  // ack_enable follows the reset synchroniser: it falls with rst_n, two edges before rst
+  // rises, and rises one edge before rst falls.
   task automatic core_reset(input int length);
     @(posedge clk);
     #1;
+    ack_enable = 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
     rst = 1'b1;
-    repeat (length) @(posedge clk);
+    repeat (length - 1) @(posedge clk);
+    #1;
+    ack_enable = 1'b1;
+    @(posedge clk);
     #1;
     rst = 1'b0;
   endtask

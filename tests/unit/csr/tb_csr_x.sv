@@ -31,6 +31,7 @@ module tb_csr_x;
   wire        ahb_hresp;
   wire [31:0] ahb_hrdata;
   reg         rst = 1'b1;
+  reg         ack_enable = 1'b0;
   wire        cfg_new;
   wire        cfg_check;
   wire [2:0]  cfg_period;
@@ -54,6 +55,7 @@ module tb_csr_x;
     .ahb_hrdata(ahb_hrdata),
     .clk(clk),
     .rst(rst),
+    .ack_enable(ack_enable),
     .cfg_new(cfg_new),
     .cfg_check(cfg_check),
     .cfg_period(cfg_period),
@@ -128,7 +130,10 @@ module tb_csr_x;
     ahb_hresetn = 1'b1;
     @(negedge hclk);
     ahb_out_of_reset = 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (3) @(posedge clk);
+    #1;
+    ack_enable = 1'b1;
+    @(posedge clk);
     #1;
     rst = 1'b0;
     @(negedge clk);
@@ -157,11 +162,17 @@ module tb_csr_x;
       bus(1'b1, 1'b0, index * 4, 32'd0);
     bus(1'b0, 1'b0, 12'h000, 32'd0);
 
-    // core reset alone, then AHB reset alone
+    // core reset alone, with ack_enable as the reset synchroniser gives it, then AHB reset alone
     @(posedge clk);
     #1;
+    ack_enable = 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
     rst = 1'b1;
-    repeat (6) @(posedge clk);
+    repeat (5) @(posedge clk);
+    #1;
+    ack_enable = 1'b1;
+    @(posedge clk);
     #1;
     rst = 1'b0;
     repeat (10) @(negedge hclk);

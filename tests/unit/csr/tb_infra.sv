@@ -66,64 +66,130 @@ module tb_infra;
   logic rst_n = 1'b0;
   logic scan_mode = 1'b0;
   logic core_rst;
+  logic ack_enable;
+  time  ack_rose_at = 0;
+  time  ack_fell_at = 0;
 
   sova_reset_sync u_rst_sync (
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
-    .rst(core_rst)
+    .rst(core_rst),
+    .ack_enable(ack_enable)
   );
+
+  always @(posedge ack_enable) ack_rose_at = $time;
+  always @(negedge ack_enable) ack_fell_at = $time;
 
   task automatic expect_rst(input logic value, input string when);
     if (core_rst !== value)
       fail($sformatf("rst is %b %s, expected %b", core_rst, when, value));
   endtask
 
+  task automatic expect_ack(input logic value, input string when);
+    if (ack_enable !== value)
+      fail($sformatf("ack_enable is %b %s, expected %b", ack_enable, when, value));
+  endtask
+
   task automatic test_reset_sync();
+    time fell_at;
+
+    // first release, from rst_n low since time 0, in mid-cycle
+    expect_ack(1'b0, "with rst_n low from the start");
     rst_n = 1'b1;
-    repeat (5) @(posedge clk);
+    #1;
+    expect_ack(1'b0, "right after rst_n rises");
+    @(posedge clk);
+    #1;
+    expect_ack(1'b0, "after release edge 1");
+    expect_rst(1'b1, "after release edge 1");
+    @(posedge clk);
+    #1;
+    expect_ack(1'b1, "after release edge 2");
+    expect_rst(1'b1, "after release edge 2");
+    if (ack_rose_at != last_clk_rise)
+      fail("ack_enable rose away from a clk edge");
+    @(posedge clk);
+    #1;
+    expect_ack(1'b1, "after release edge 3");
+    expect_rst(1'b0, "after release edge 3");
+    repeat (2) @(posedge clk);
     expect_rst(1'b0, "with rst_n high");
+    expect_ack(1'b1, "with rst_n high");
 
     // assertion, asynchronous in mid-cycle
     #300;
     rst_n = 1'b0;
+    fell_at = $time;
     #1;
     if (u_rst_sync.first_stage !== 1'b0)
       fail("first stage not cleared at once by rst_n");
     expect_rst(1'b0, "right after rst_n falls");
+    expect_ack(1'b0, "right after rst_n falls");
+    if (ack_fell_at != fell_at)
+      fail($sformatf("ack_enable fell at %0t, rst_n at %0t", ack_fell_at, fell_at));
     @(posedge clk);
     #1;
     expect_rst(1'b0, "after the first edge");
+    expect_ack(1'b0, "after the first edge");
     @(posedge clk);
     #1;
     expect_rst(1'b1, "after the second edge");
-    repeat (4) @(posedge clk);
+    expect_ack(1'b0, "after the second edge");
+    repeat (4) begin
+      @(posedge clk);
+      #1;
+      expect_ack(1'b0, "while rst_n is low");
+    end
 
     // release, in mid-cycle
     #200;
     rst_n = 1'b1;
+    #1;
+    expect_ack(1'b0, "right after rst_n rises");
     @(posedge clk);
     #1;
     expect_rst(1'b1, "after release edge 1");
+    expect_ack(1'b0, "after release edge 1");
     @(posedge clk);
     #1;
     expect_rst(1'b1, "after release edge 2");
+    expect_ack(1'b1, "after release edge 2");
+    if (ack_rose_at != last_clk_rise)
+      fail("ack_enable rose away from a clk edge");
     @(posedge clk);
     #1;
     expect_rst(1'b0, "after release edge 3");
+    expect_ack(1'b1, "after release edge 3");
 
     // scan mode bypass
     scan_mode = 1'b1;
     #1;
     expect_rst(1'b0, "in scan mode with rst_n high");
+    expect_ack(1'b1, "in scan mode with rst_n high");
     rst_n = 1'b0;
     #1;
     expect_rst(1'b1, "in scan mode with rst_n low");
+    expect_ack(1'b0, "in scan mode with rst_n low");
+    @(posedge clk);
+    #1;
+    expect_ack(1'b0, "in scan mode with rst_n low over a clk edge");
+    #200;
     rst_n = 1'b1;
     #1;
     expect_rst(1'b0, "in scan mode after rst_n rises");
+    expect_ack(1'b1, "in scan mode after rst_n rises");
+
+    // The scan-mode pulse of rst_n has cleared the chain, which refills in two edges.
     scan_mode = 1'b0;
-    repeat (2) @(posedge clk);
+    #1;
+    expect_ack(1'b0, "after scan mode, before a clk edge");
+    @(posedge clk);
+    #1;
+    expect_ack(1'b0, "after scan mode, edge 1");
+    @(posedge clk);
+    #1;
+    expect_ack(1'b1, "after scan mode, edge 2");
   endtask
 
   // CLOCK GATE
