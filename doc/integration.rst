@@ -157,6 +157,15 @@ The two clocks are asynchronous. Inside the block only the configuration and the
 snapshot cross, each by a request and acknowledge handshake with the data held stable. Every port
 is timed on one clock, except ``scan_en`` and ``scan_mode``, which reach both.
 
+``hclk`` must run at 0.29 to 1.5 times the frequency of ``clk`` (229 MHz to 1.2 GHz at ``clk``
+800 MHz). The guard after the AHB reset needs the ``clk`` period under 1.5 ``hclk`` periods, and a
+core reset during a snapshot needs the ``hclk`` period under 3.5 ``clk`` periods (register file
+note, Resets). Outside that range a snapshot can mix two captures, or the core can take a mixed
+configuration.
+
+Either clock may stop, without glitches, at any time. While ``clk`` is stopped the decoder holds
+its state, and a handshake waits with its busy bit set until both clocks run.
+
 ``clk`` has one tree from its pin, and the insertion delay of each clock is in the timing models
 as clock-tree-path arcs. The ``sym_`` and ``dec_`` registers are clocked within 30 ps of each other
 at every corner, and every port register lies within 5 % of the period of its clock's mean
@@ -194,7 +203,9 @@ it has no hold check.
 
 ``ahb_hresetn`` is the AHB reset. It is synchronous to ``hclk``, timed as an AHB input and used
 directly as the synchronous reset of the register file, so it must be low at one or more rising
-edges of ``hclk`` (one ``hclk`` cycle at least), meeting the AHB input budget. After it rises,
+edges of ``hclk`` (one ``hclk`` cycle at least), meeting the AHB input budget. At power-up,
+``ahb_hresetn`` must be applied with ``hclk`` running before ``rst_n`` rises, because without it
+the request and holding flops on ``hclk`` can hand the core an arbitrary configuration. After it rises,
 the configuration and snapshot handshakes wait 4 ``hclk`` cycles before they start, so that a
 request that the reset cut short has been acknowledged by the core before a held value changes.
 
@@ -215,13 +226,16 @@ alone:
      - while asserted
      - after release
    * - ``rst_n``
-     - The decoder is cleared. Pairs in flight and bits not yet presented are lost, no pair is
-       accepted and ``dec_valid`` is low. The AHB slave keeps answering, and a configuration
-       transfer or snapshot that is started waits for the core.
+     - The decoder is cleared. Pairs in flight and bits not yet presented are lost, and no pair
+       is accepted. ``dec_valid`` is low from the third ``clk`` edge after the fall, or at
+       power-up after ``clk`` starts. The AHB slave keeps answering, and a configuration
+       transfer or snapshot that is started waits for the core. One whose acknowledge has
+       reached the AHB side at the fall ends with what the core took before its reset.
      - Pairs are accepted from edge 4. The applied configuration is back at its defaults and the
        core counters are cleared. A pending configuration transfer completes and is applied at the
-       next frame mark, and a pending snapshot returns the cleared counters. Software writes the
-       configuration again.
+       next frame mark, and a pending snapshot returns the cleared counters. A transfer that ended
+       at the fall is undone and a snapshot that ended then returns the counters from before the
+       reset, so software writes the configuration again.
    * - ``ahb_hresetn``
      - The registers return to their defaults, no transfer is taken and a transfer in its data
        phase is abandoned. ``ahb_hreadyout`` stays high and ``ahb_hresp`` OKAY. The core keeps

@@ -14,7 +14,8 @@ port               dir  width  edge  function
 =================  ===  =====  ====  ==========================================================
 ``clk``            in   1      N     core clock, 1.25 ns
 ``rst_n``          in   1      N     core reset, active low, asynchronous
-``hclk``           in   1      N     AHB-Lite clock, 2.5 ns, asynchronous to ``clk``
+``hclk``           in   1      N     AHB-Lite clock, 2.5 ns, asynchronous to ``clk``, at 0.29 to
+                                     1.5 times the frequency of ``clk``
 ``sym_valid``      in   1      W     a pair is presented
 ``sym_soft0``      in   4      W     soft value of code bit c0, 0 = confident 0
 ``sym_soft1``      in   4      W     soft value of code bit c1
@@ -35,7 +36,7 @@ port               dir  width  edge  function
 ``ahb_hready``     in   1      N     the previous transfer on the bus ends in this cycle
 ``ahb_hreadyout``  out  1      N     always high: no wait states
 ``ahb_hresp``      out  1      N     always low: OKAY
-``ahb_hrdata``     out  32    N     read data, in the data phase
+``ahb_hrdata``     out  32     N     read data, in the data phase
 ``scan_en``        in   1      N     scan shift enable
 ``scan_mode``      in   1      N     scan mode: bypasses the reset synchronizer, enables ``scan_out``
 ``scan_in``        in   8      N     chain inputs
@@ -86,7 +87,9 @@ Pattern check
 -------------
 
 The check starts at the first accepted pair with ``sym_frame`` set after the core reset, and runs
-only while ``CTRL.CHECK`` is set. Each such pair restarts the position counter. A new
+while the applied CHECK is set (CHECK is applied with the rest of the configuration). Each such
+pair restarts the position counter. A dropped pair is not checked and does not move the position
+counter. A new
 configuration from the registers is applied by the core at the next accepted pair with
 ``sym_frame`` set, and that pair is checked with it.
 
@@ -98,12 +101,12 @@ k = 0, 1, 2, ..., and never two in consecutive cycles closer than the input allo
 accepted at edge E, bit k is presented in the cycle that follows edge E + R, where L is
 ``LATENCY_STEPS`` and R is ``RELEASE_CYCLES``:
 
-=================  =====  =============================================================
-constant           value  meaning
-=================  =====  =============================================================
-``LATENCY_STEPS``  257    latency in steps, the same for every bit and every input timing
-``RELEASE_CYCLES`` 2      cycles from accepting pair k+L to presenting bit k
-=================  =====  =============================================================
+==================  =====  =============================================================
+constant            value  meaning
+==================  =====  =============================================================
+``LATENCY_STEPS``   257    latency in steps, the same for every bit and every input timing
+``RELEASE_CYCLES``  2      cycles from accepting pair k+L to presenting bit k
+==================  =====  =============================================================
 
 The plan budgeted 245 steps. The delay line needs 180 steps rather than 175 for the trace-back's
 bits to reach array B in time. The back-end notes give the budget as built, with the margin of
@@ -118,13 +121,15 @@ Core reset
 
 ``rst_n`` alone clears the decoder. The first flop of the synchronizer is cleared at once, and the
 internal reset is asserted after the second ``clk`` edge that follows. ``dec_valid`` is low from
-then on and stays low until bit 0 of the new stream. Pairs in flight and bits not yet presented
+the third ``clk`` edge after the fall and stays low until bit 0 of the new stream, so a bit that
+was due can still be presented in the cycle after the second edge. Pairs in flight and bits not yet presented
 are lost. ``rst_n`` must be held low for at least 5 ``clk`` cycles while ``clk`` runs, and
 ``clk`` need not run before that.
 
 Power-up. The internal reset is unknown until the second ``clk`` edge after ``clk`` starts with
-``rst_n`` low. The register file's acknowledges are held low from power-up until it has acted,
-so a configuration transfer or snapshot that software starts before then waits for the core as
+``rst_n`` low, and ``dec_valid`` is unknown until the third edge and low from then on. The
+register file's acknowledges are held low from power-up until the internal reset has acted, so a
+configuration transfer or snapshot that software starts before then waits for the core as
 described below.
 
 Opening. Number the ``clk`` edges after ``rst_n`` rises from 1, starting at the first edge at
@@ -144,11 +149,16 @@ every flop behind a gate is reset, including during a gap in the stream.
 
 Configuration. The core's applied configuration returns to the defaults (see Registers) at the core
 reset. A configuration transfer that is in progress, or that software starts while the core is in
-reset, completes after the core leaves reset and is then applied at the next frame mark. Software
-writes the configuration again after a core reset.
+reset, completes after the core leaves reset and is then applied at the next frame mark. A
+transfer whose acknowledge has reached the AHB side when ``rst_n`` falls, which can be the case
+from 2 ``hclk`` cycles before CFG_BUSY clears, ends with the configuration that the core took
+before its reset, and the reset undoes it. Software therefore writes the configuration again after
+a core reset.
 
 Counters. The core counters clear at the core reset. A snapshot in progress completes after the
-core leaves reset and returns the cleared counters.
+core leaves reset and returns the cleared counters. A snapshot whose acknowledge has reached the
+AHB side when ``rst_n`` falls, from 2 ``hclk`` cycles before SNAP_BUSY clears, instead returns
+the counters from before the reset.
 
 AHB-Lite slave
 ==============
@@ -158,7 +168,8 @@ The slave follows AMBA 3 AHB-Lite with zero wait states. ``ahb_hreadyout`` is hi
 an ``hclk`` edge where ``ahb_hsel``, ``ahb_htrans[1]`` (NONSEQ or SEQ) and ``ahb_hready`` are
 high. IDLE and BUSY transfers, and cycles with ``ahb_hsel`` low, are ignored and get a zero-wait
 OKAY. ``ahb_haddr[1:0]`` and ``ahb_hsize`` select the byte lanes of a write, and a read always
-returns the whole word. ``ahb_haddr[11:6]`` is not decoded beyond the register map: addresses
+returns the whole word. Byte lanes are little-endian, so the byte at offset b is on bits 8b+7 to
+8b. ``ahb_haddr[11:6]`` is not decoded beyond the register map: addresses
 that hold no register read 0 and ignore writes, with an OKAY.
 
 Reads. The read data is loaded into ``ahb_hrdata`` at the edge that ends the address phase and is
@@ -230,7 +241,11 @@ Where requests meet
   capturing.
 - Core reset during a configuration transfer or snapshot, and AHB reset during either: the
   holding registers have no reset and only the request and acknowledge flops are reset, so the
-  value captured on the other side is the old or the new one, never a mix.
+  value captured on the other side is the old or the new one, never a mix (see Core reset for
+  which one a core reset gives).
+- SNAP and CLEAR in one write to CTRL: the snapshot and the clear travel in two handshakes that
+  start together. SNAP with CLEAR captures no later than it clears, and the events of up to two
+  ``clk`` cycles before the clear are counted in neither.
 - Survivor banks: one bank is written while the trace-back reads the other three, so a read and a
   write never meet on one bank.
 - Competitor banks: a write of array B and a read of a sweep that fall on one bank in one cycle are

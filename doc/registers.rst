@@ -121,7 +121,7 @@ from the edge that ends the write's data phase            to
 ``cfg_new`` rising (write to CTRL, RATE or PUNCT)         1 hclk cycle, then the third clk edge
                                                           (5.2 to 5.9 ns)
 CFG_BUSY clear                                            5 hclk cycles
-SNAP_BUSY clear (SNAP)                                    4 hclk cycles
+SNAP_BUSY clear (SNAP)                                    5 hclk cycles
 ========================================================  ======================================
 
 Note that a STATUS read whose address phase falls in the data phase of the write still returns
