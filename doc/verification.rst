@@ -367,9 +367,19 @@ Mutants
 
 signoff draws 30 mutants over the RTL and 20 more in control logic, and a mutant is caught when
 one run fails or hangs. The run at NPAIR = 2 catches 28 of 30 over all modules and 18 of 20 in
-control logic, against bars of 26 and 14, with 94.2 % of lines and 93.2 % of branches covered.
-``lowrate`` catches a constant of a branch-metric unit (signoff's mutant 12), and ``reset_core``
-catches the synchronizer bypass held in reset (mutant 21).
+control logic, against bars of 26 and 14, with 94.3 % of lines and 93.3 % of branches covered.
+``lowrate`` catches a constant of a branch-metric unit (signoff's mutant 11), and ``reset_core``
+catches a configuration flag stuck in the input unit (mutant 100).
+
+The acknowledge chain of the reset synchronizer without its asynchronous clear (mutant 21)
+changes nothing that the twelve runs of the top-level bench can see. The extra bench
+``tests/bench/sova_dec_reset_tb.sv`` of the top catches it. It fills OVERRUNS, writes SNAP and
+drops ``rst_n`` 7.3 ns after the write's data phase, 0.2 ns before the ``hclk`` edge that would
+sample the acknowledge, and expects the snapshot to complete after the core reset with the
+cleared counters. A second offset, 9.0 ns, expects the counters from before the reset, as the
+interface specification gives for an acknowledge that has reached the AHB side. Four clk phases
+run at 7.3 ns, and the mutant fails at three of them. signoff counts the extra bench for coverage
+and mutants but not at a release, where the twelve runs alone catch 27 of 30.
 
 The SRAM models load the read data on a write with the word from before the write, as the kit's
 behavioural model does (design review, F1). With them ``ahb`` catches the delay line's capture

@@ -36,6 +36,16 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# EXTRA BENCH
+# A core reset that meets a counter snapshot, at both sides of the acknowledge's arrival
+# on hclk. It does not count at a release.
+[[extra_bench]]
+top = "sova_dec_reset_tb"
+files = ["tests/bench/sova_dec_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+offset_ps=7300 +phase_ps=113", "+offset_ps=7300 +phase_ps=313", "+offset_ps=7300 +phase_ps=713",
+            "+offset_ps=7300 +phase_ps=1113", "+offset_ps=9000 +phase_ps=313"]
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
