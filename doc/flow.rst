@@ -235,8 +235,9 @@ Scan is inserted by our own odb scripts, since OpenROAD's DFT commands fail on A
 
 - ``flow/scan_replace.tcl`` runs at the end of the floorplan. Every DFFHQN and DFFLQN becomes the
   SDFH or SDFL of the same drive, rebuilt under its own name with the same nets, and SE joins
-  ``scan_en``. The ``rst_n`` synchronizer stays unscanned: its first flop (the only one with an
-  asynchronous reset) and the flops that follow it directly.
+  ``scan_en``. The flops with an asynchronous reset stay unscanned (the ``rst_n`` synchronizer's first flop,
+  its acknowledge chain and the two acknowledges), and so do the flops that follow them
+  directly.
 - ``flow/scan_stitch.tcl`` runs after global placement. Each flop's clock is followed back
   through buffers and clock gates to its port. The 7 ``clk`` chains take equal shares of the
   ``clk`` flops in slices from west to east, and the ``hclk`` flops form chain 7. Within a slice

@@ -324,8 +324,9 @@ capture                   0            1              as functional, with ``rst_
                                                       internal reset
 ========================  ===========  =============  ==========================================
 
-Only the flops of the ``rst_n`` synchronizer are unscanned, and ``scan_mode`` bypasses them, so a
-tester drives the internal reset from ``rst_n`` directly. The scan flops have QN only, so every
+Only the flops of the ``rst_n`` synchronizer and the two handshake acknowledges that it clears
+are unscanned, and ``scan_mode`` bypasses the synchronizer, so a tester drives the internal reset
+and the acknowledge clear from ``rst_n`` directly. The scan flops have QN only, so every
 link inverts and a chain of odd length returns its input inverted. Shift timing is in
 ``constraints/shift.sdc``, because the timing models cover the functional mode only. The shift
 simulation of release 1.1 passed on all eight chains, as it did in release 1.0.

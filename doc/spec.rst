@@ -273,14 +273,16 @@ Clocks, resets and test
   acknowledge flops are reset. Nothing else crosses.
 - ``rst_n`` reaches a three-flop synchronizer. Its first flop is cleared asynchronously and the
   other two sample it, so the internal reset both rises and falls only after a ``clk`` edge, and
-  no synchronous reset or gate enable sees the asynchronous edge. All other flops use synchronous
-  reset.
+  no synchronous reset or gate enable sees the asynchronous edge. A two-flop chain beside it, also
+  cleared asynchronously, clears the two handshake acknowledges to ``hclk`` at once, so that none
+  leaves the core from power-up until the internal reset has acted (design review F4). All other
+  flops use synchronous reset.
 - ``ahb_hresetn`` is synchronous to ``hclk`` as AMBA defines it and resets the register file
   directly.
 - Full scan uses the mux-D flops SDFH*, inserted and stitched after placement: eight chains,
   seven on ``clk`` and one on ``hclk``, none crossing a domain and none ending on a synchronizer's
-  first stage. Only the ``rst_n`` synchronizer flops stay unscanned, and ``scan_mode`` bypasses
-  them. In ``shift`` the clock gates are open and the SRAM enables are held low. ``scan_out`` is
+  first stage. Only the ``rst_n`` synchronizer flops and the two acknowledges that it clears stay
+  unscanned, and ``scan_mode`` bypasses the synchronizer. In ``shift`` the clock gates are open and the SRAM enables are held low. ``scan_out`` is
   gated by ``scan_mode``, so it is constant in ``func``.
 
 Floorplan

@@ -297,8 +297,15 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [$master getName]]} { incr all_scan; continue }
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} { lappend unscanned $inst }
 }
-judge scan/unscanned [expr {[llength $unscanned] <= 3 && [llength $unscanned] >= 1}] \
-  "[llength $unscanned] flops left unscanned (the rst_n synchroniser): [join [lmap inst $unscanned {$inst getName}] {, }]"
+# Only the rst_n synchroniser and the two acknowledges that its acknowledge chain clears
+# stay unscanned: they have an asynchronous reset or sample one without a mux.
+set stray [lmap inst $unscanned {
+  set name [$inst getName]
+  expr {[string match {u_rst_sync.*} $name] || [string match {u_csr.u_core.cfg_ack*} $name] ||
+        [string match {u_csr.u_core.snap_ack*} $name] ? [continue] : $name}
+}]
+judge scan/unscanned [expr {[llength $unscanned] <= 7 && [llength $unscanned] >= 1 && ![llength $stray]}] \
+  "[llength $unscanned] flops left unscanned (the rst_n synchroniser and the acknowledges): [join [lmap inst $unscanned {$inst getName}] {, }][expr {[llength $stray] ? "; outside them: [join $stray {, }]" : ""}]"
 
 set stitched 0
 set domains {}
