@@ -9,7 +9,8 @@ its core at 800 MHz and its AHB-Lite slave at 400 MHz. It decodes one bit every 
 SoC carries two copies. These notes give what the chip needs to place, feed, clock, constrain
 and test them.
 
-The figures in these notes come from release 1.1 (commit 0f18c9b, run ``release_1.1``): a
+The figures in these notes come from release 1.1 (commit 0f18c9b, run ``release_1.1``), which
+predates the acknowledge chain of design review F4: a
 clean-checkout build of the NPAIR = 2 block whose ``make signoff`` gave SIGNOFF PASS, and a
 ``--release`` sign-off of the same build that gave SIGNOFF PASS with the release bars. Setup is
 +141.7 ps (SS) and hold +13.6 ps (FF). Release 1.0 (commit ceed6bb, run ``release_1.0``) had
@@ -170,7 +171,7 @@ its state, and a handshake waits with its busy bit set until both clocks run.
 as clock-tree-path arcs. The ``sym_`` and ``dec_`` registers are clocked within 30 ps of each other
 at every corner, and every port register lies within 5 % of the period of its clock's mean
 arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Release 1.1 measured a spread of 8.9, 8.7
-and 8.4 ps at SS, FF and TT, and a port register up to 56.1 ps from the mean at SS (release 1.0:
+and 8.4 ps at SS, FF and TT, and a port register up to 56.5 ps from the mean at SS (release 1.0:
 26.7, 21.0 and 22.9 ps, and 48.5 ps).
 
 The insertion delay from each clock pin to the clock pins of the block's registers and SRAMs, for

@@ -155,6 +155,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router), 0 (deck)
      - 6,406 of standard cells (sign-off)
+   * - candidate_1.2
+     - f1d29b1
+     - GDS with two ECO rounds, whole sign-off; ``clocks`` failed
+     - +127.2 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,403 of standard cells (sign-off)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -236,3 +245,9 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   ``candidate_1.1``, and its second round left hold at FF at +13.6 ps in sign-off. ``make
   signoff`` and ``--release`` gave SIGNOFF PASS at 43.16 mW against 49.58 mW in release 1.0.
   See ``release_1.1.rst`` and the layout picture ``final_0f18c9b.png``.
+
+- ``candidate_1.2``: the RTL frozen at f1d29b1 (the acknowledge chain of design review F4), built
+  by a clean clone with an empty build folder to GDS through both ECO rounds. Sign-off failed
+  ``clocks`` only: the ``clk`` port registers lie up to 68.6 ps from the mean arrival at SS
+  against 62.5 ps, so the block is not released. Round 1 of the ECO took five route sessions.
+  See ``candidate_1.2.rst`` and the layout picture ``final_f1d29b1.png``.
