@@ -7,10 +7,11 @@
 # pass and may move them later to clear a marker, for which it keeps their guides. A
 # pin whose old wire ends in one tile while all its access points lie in the next stops
 # the router (DRT-1231) on a net that the repair did not touch. The session then adds
-# that net to the list in ECO_EXTRA_NETS and ends with exit code 3, and mk/eco.mk starts
-# a new session from the repaired database with the listed nets unrouted as well, at
-# most five times. A restart in the same session kept what the failed route had left
-# (markers rose from 1,683 to 2,946 and 4,204 over three starts in run candidate_1.1).
+# the net of every such pin in its log to the list in ECO_EXTRA_NETS and ends with exit
+# code 3, and flow/eco.sh starts a new session from the repaired database with the
+# listed nets unrouted as well, at most five times. A restart in the same session kept
+# what the failed route had left (markers rose from 1,683 to 2,946 and 4,204 over three
+# starts in run candidate_1.1).
 # ECO_REROUTE=all: every signal wire is destroyed and the router routes the whole block
 # on the guides of global routing, as the route stage does.
 set start [clock seconds]
@@ -64,16 +65,18 @@ proc route {args} {
   set failed [catch {detailed_route {*}$args} message]
   set log [utl::teeStringEnd]
   if {!$failed} return
-  if {$mode eq "touched"
-      && [regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-    set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] \
-                 findITerm [string range $pin [expr {$slash + 1}] end]]
-    set name [[$iterm getNet] getName]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$mode eq "touched" && [llength $pins] > 0} {
     set handle [open $::env(ECO_EXTRA_NETS) a]
-    puts $handle $name
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] \
+                   findITerm [string range $pin [expr {$slash + 1}] end]]
+      set name [[$iterm getNet] getName]
+      puts $handle $name
+      puts "eco route: $name is listed for a new session, for $pin"
+    }
     close $handle
-    puts "eco route: $name is listed for a new session, for $pin"
     exit 3
   }
   error $message
