@@ -342,9 +342,17 @@ only loads of their gates' outputs and stay on the register tree.
   tree's mean arrival, and repairs setup and hold with both corners loaded. The flow's own
   repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``), since it would run before the
   SDC is read again.
-- Between the SDC and the repair, ``flow/port_balance.tcl`` puts a BUFx2 in front of the clock
-  pin of each ``sym_`` and ``dec_`` register that arrives more than 20 ps before the latest of
-  them (counted at most 30 ps after the mean), and measures again, for up to eight rounds.
+- Between the SDC and the repair, ``flow/port_balance.tcl`` balances the ``sym_`` and ``dec_``
+  registers at the slow corner. While one of them arrives more than 30 ps after the mean, the
+  leaf buffer that drives it takes its input from the net one buffer further up the tree, for
+  up to four rounds; only a buffer is passed, never a clock gate. Then it puts a BUFx2 in front
+  of the clock pin of each port register that arrives more than 20 ps before the latest of
+  them (counted at most 30 ps after the mean), and measures again, for up to eight rounds. The
+  tree builder puts every port register on the ungated register tree and delays that tree to
+  the latest of the gated trees: in run candidate_1.2, which only added buffers, a chain of 14
+  BUFx12 led to it, the port registers lay 44.4 to 54.3 ps after the mean before routing, and
+  sign-off read 68.6 ps against 62.5 ps. Moving the registers themselves onto an upper net
+  gave them a 140 ps edge (run signoff_m4), so only leaf buffers move.
 - ``flow/scan_outputs.tcl`` puts a buffer between each chain's output gate and its
   ``scan_out`` port, since the flow's port buffering ran before the chains existed.
 - Hold is repaired to a margin of 10 ps. The runs in ``runs/`` show why: 20 ps put a buffer on
