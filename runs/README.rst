@@ -164,6 +164,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router), 0 (deck)
      - 6,403 of standard cells (sign-off)
+   * - release_1.2
+     - f1d29b1
+     - GDS with two ECO rounds, whole sign-off and ``--release``
+     - +129.3 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,401 of standard cells (sign-off)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -251,3 +260,10 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   ``clocks`` only: the ``clk`` port registers lie up to 68.6 ps from the mean arrival at SS
   against 62.5 ps, so the block is not released. Round 1 of the ECO took five route sessions.
   See ``candidate_1.2.rst`` and the layout picture ``final_f1d29b1.png``.
+
+- ``release_1.2``: release 1.2, the RTL frozen at f1d29b1 with the flow of 5dada72, built by a
+  clean clone with an empty build folder. The tree stage lifted the leaf buffers of the port
+  registers two levels, and the port registers lie 18.5 ps from the mean at SS in sign-off
+  (68.6 ps in ``candidate_1.2``). ``make signoff --record`` gave SIGNOFF PASS; hold at FF is
+  +5.4 ps at ``u_tbu.write_valid``, which the ECO's estimate of a buffered net hides. See
+  ``release_1.2.rst`` and the layout picture ``final_5dada72.png``.
