@@ -267,3 +267,6 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   (68.6 ps in ``candidate_1.2``). ``make signoff --record`` gave SIGNOFF PASS; hold at FF is
   +5.4 ps at ``u_tbu.write_valid``, which the ECO's estimate of a buffered net hides. See
   ``release_1.2.rst`` and the layout picture ``final_5dada72.png``.
+
+- ``power_1.2``: the power breakdown by group and unit of release 1.2, from the files of its
+  ``--release`` sign-off. See ``power_1.2.rst``.

@@ -177,4 +177,4 @@ Not checked
   survives the design's own bench, which alone counts at the release bars.
 - The block was not timed flat inside a top. Hold at FF is +5.4 ps, which covers the 4 to 6 ps
   that a top's flat timing can take from it only at its low end.
-- The power breakdown by group of this build was not written.
+- The power breakdown by group of this build is in ``power_1.2.rst``.
