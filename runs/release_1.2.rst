@@ -31,7 +31,7 @@ detailed route and fill    49.5 min     0 markers
 ECO, round 1               54 min       646 BUFx2, one restart (DRT-1231)
 ECO, round 2               32 min       14 BUFx2, no restart
 final and GDS              6 min
-own checks and views       about 70 min
+own checks and views       70 min
 sign-off                   26 min       ``-j 8``, own checks again, then sign-off
 =========================  ===========  ==========================================
 
