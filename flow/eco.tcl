@@ -1,7 +1,8 @@
 # ECO REPAIR AFTER ROUTING
 # Reads the routed database and the SPEF that the extraction session wrote from it,
-# repairs slew and capacitance with a margin below the library limits, then hold (and
-# setup, where it misses its margin) at both corners, legalizes the new and resized cells
+# repairs slew and capacitance with a margin below the library limits, then hold (in the
+# first round; later rounds buffer endpoint pins) and setup, where it misses its margin, at
+# both corners, legalizes the new and resized cells
 # with every other cell locked, unroutes the nets whose pins changed or moved, routes them
 # again globally, and writes the database for flow/eco_route.tcl.
 # Where nothing changes, it writes only a file named "unchanged".
@@ -11,6 +12,7 @@ set output $::env(ECO_OUTPUT)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set slew_margin $::env(ECO_SLEW_MARGIN)
+set round $::env(ECO_ROUND)
 set_thread_count $::env(ECO_THREADS)
 file mkdir $work
 
@@ -36,6 +38,23 @@ if {![design_is_routed]} {
 }
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
+
+# HOLD AS EXTRACTED
+# Endpoints under the hold margin, with their worst slack over both corners, before any
+# change puts a placement estimate on their paths.
+set short_endpoints [dict create]
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set name [get_full_name $pin]
+    if {![dict exists $short_endpoints $name] || $slack < [dict get $short_endpoints $name]} {
+      dict set short_endpoints $name $slack
+    }
+  }
+}
+puts "eco hold: [dict size $short_endpoints] endpoints under $hold_margin ps as extracted"
 
 # STATE AS ROUTED
 remove_fillers
@@ -68,12 +87,51 @@ foreach corner {slow fast} {
   if {[worst_slack -corner $corner -min] < $hold_margin} { set hold_ok 0 }
   if {[worst_slack -corner $corner -max] < $setup_margin} { set setup_ok 0 }
 }
-set margins [list -hold -hold_margin $hold_margin]
+set margins {}
+if {$round == 1 && !$hold_ok} {
+  lappend margins -hold -hold_margin $hold_margin
+}
 if {!$setup_ok} {
   lappend margins -setup -setup_margin $setup_margin -repair_tns 100
 }
-if {!$hold_ok || !$setup_ok} {
+if {[llength $margins] > 0} {
   repair_timing {*}$margins -verbose
+}
+
+# HOLD AT ENDPOINT PINS
+# From the second round on, the input is the extraction of a block that the ECO routed
+# itself. An endpoint still under the margin there was judged repaired on a placement
+# estimate of a net that the ECO changed (in run release_1.2 the driver net of
+# u_tbu.write_valid read 6.90 fF estimated against 4.02 fF extracted, and the endpoint
+# +17.4 ps against +5.9 ps). Such an endpoint gets buffers in front of its own pin instead.
+# Their count rests on the extracted slack plus the delay from the first buffer's input
+# to the pin, so that no estimate of the driver net enters it.
+proc min_arrival_gap {from to} {
+  expr {min([get_property $to arrival_min_rise] - [get_property $from arrival_min_rise],
+            [get_property $to arrival_min_fall] - [get_property $from arrival_min_fall])}
+}
+set pin_buffers 0
+if {$round > 1} {
+  dict for {name slack} $short_endpoints {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco hold: $name is a port, so no buffer is put in front of it"
+      continue
+    }
+    set first ""
+    set gain 0.0
+    set count 0
+    while {$slack + $gain < $hold_margin && $count < 4} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $name] \
+                    -buffer_name eco_hold_pin -net_name eco_hold_net]
+      if {$first eq ""} { set first [get_pins [get_full_name $buffer]/A] }
+      set gain [min_arrival_gap $first $pin]
+      incr count
+      incr pin_buffers
+    }
+    puts [format "eco hold: %s %.1f ps extracted, %d buffers add %.1f ps, setup %.1f ps" \
+            $name $slack $count $gain [get_property $pin slack_max]]
+  }
 }
 
 set changed [dict create]

@@ -20,10 +20,16 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 
 # SLACK BY CORNER
+# flow/eco.sh judges the hold floor from the file beside the SPEF.
+set handle [open [file rootname $spef].slack w]
 foreach corner {slow fast} {
+  set setup [worst_slack -corner $corner -max]
+  set hold [worst_slack -corner $corner -min]
   puts [format "eco %s %s: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $corner \
-          [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-          [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+          $setup [total_negative_slack -corner $corner -max] \
+          $hold [total_negative_slack -corner $corner -min]]
+  puts $handle [format "%s %.2f %.2f" $corner $setup $hold]
 }
+close $handle
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end

@@ -36,8 +36,10 @@ ECO_SETUP_MARGIN ?= 0
 # routed write-data net of run candidate_1.1 read 319.5 ps at SS and 323.2 ps at FF in
 # sign-off, so the ECO repairs every pin above 288 ps.
 ECO_SLEW_MARGIN ?= 10
-# Rounds: the second repairs what the first one's placement estimates hid (flow/eco.sh).
-ECO_ROUNDS ?= 2
+# Rounds: the second and third buffer the pins of endpoints that the first one's placement
+# estimates hid (flow/eco.sh, flow/eco.tcl). The stage fails under the floor.
+ECO_ROUNDS ?= 3
+ECO_HOLD_FLOOR ?= 10
 ECO_OUTPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
 eco_setting = $$(sed -n 's/^$(1): //p' $(ECO_DIR)/settings.txt)
@@ -47,7 +49,7 @@ ECO_ENV = ECO_PLATFORM=$(PLATFORM_DIR) ECO_THREADS=$(ECO_THREADS) \
           ECO_RCX_RULES="$(call eco_setting,RCX_RULES)" ECO_FILL_CELLS="$(call eco_setting,FILL_CELLS)"
 
 $(STAMPS)/eco: $(STAMPS)/route $(ECO_DIR)/settings.txt FORCE
-	@$(STAMP) $@ --text "$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ROUNDS)" $(filter-out FORCE,$^) \
+	@$(STAMP) $@ --text "$(ECO_HOLD_MARGIN) $(ECO_HOLD_FLOOR) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ROUNDS)" $(filter-out FORCE,$^) \
 	  flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/eco_constraints.tcl mk/eco.mk
 
 # SETTINGS FROM THE FLOW
@@ -65,7 +67,7 @@ $(ECO_OUTPUTS) &: $(STAMPS)/eco $(ECO_INPUT)
 	rm -rf $(ECO_OUTPUTS) $(ECO_DIR)/round* $(ECO_LOGS)/5_4_eco_*.log
 	ECO_INPUT=$(ECO_INPUT) ECO_SDC=$(ECO_INPUT_SDC) ECO_OUTPUT=$(RESULTS)/5_route.odb \
 	  ECO_DIR=$(ECO_DIR) ECO_LOGS=$(ECO_LOGS) ECO_ROUNDS=$(ECO_ROUNDS) \
-	  ECO_DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_DONT_USE="$(DONT_USE)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  $(ECO_ENV) bash flow/eco.sh || { rm -f $(ECO_OUTPUTS); exit 1; }
 	cp $(ECO_INPUT_SDC) $(RESULTS)/5_route.sdc
