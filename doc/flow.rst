@@ -394,7 +394,7 @@ block read 0.2 ps at ``u_rmu.rel_erase[0]`` (a scan link) and 0.9 to 1.7 ps at t
 snapshot registers. At the SRAM data pins the gap was 15 ps. Wider uncertainties only move the
 gap, so the ECO stage repairs with the extracted parasitics instead.
 
-``make eco`` (``mk/eco.mk``) runs ``flow/eco.sh``, which repairs in up to two rounds
+``make eco`` (``mk/eco.mk``) runs ``flow/eco.sh``, which repairs in up to three rounds
 (``ECO_ROUNDS``) of openroad sessions on the routed database:
 
 - ``flow/eco_timing.tcl`` extracts the routed block with the seven-layer rules, reads the SPEF
@@ -427,6 +427,23 @@ every net that it changes, and in run ``eco_rounds`` also one that it left with 
 write data was read with 49 ps of driver delay before the repair and 65 ps after it, so the
 endpoint ``u_tbu.write_data[29]``, taken for +26 ps, stayed at +8.2 ps and read +7.8 ps after
 the first round. A round whose repair changes nothing ends the ECO.
+
+Only the first round repairs hold with ``repair_timing``. An endpoint that is still under 14 ps
+in the extraction that a later round reads was judged repaired on a placement estimate of a net
+that the ECO changed. In run ``release_1.2`` the second round's repair buffered another load of
+the net at ``u_acs_a.u_reu.row_write``, estimated that net at 6.90 fF against 4.02 fF
+extracted, and took ``u_tbu.write_valid`` for +17.4 ps. After routing it read +5.9 ps again, as
+after the first round. From the second round on, ``flow/eco.tcl`` therefore puts BUFx2 cells in
+front of the pin of each such endpoint. Their number is counted from the extracted slack plus
+the delay from the first buffer's input to the pin, so the estimate of the driver net does not
+enter the count. On the routed database of release 1.2 (run ``eco_pins``) the four endpoints
+under 14 ps got one BUFx2 each. After routing, the three registers read within 0.5 ps of the
+count (``u_tbu.write_valid`` +5.8 ps, counted +15.2 ps, routed +15.7 ps), and the SRAM data
+pin read 7.3 ps less, as buffers in front of the M4 pin rows do (see below). Two endpoints on
+rerouted nets fell from +14.2 and +14.1 ps to +13.6 and +13.9 ps, which the next round takes up.
+After the last round the stage fails when the extraction reads hold under 10 ps
+(``ECO_HOLD_FLOOR``) at either corner. On the routed database of release 1.2 that check fails
+at +5.82 ps.
 
 A database that is routed in detail counts as routed for the resizer, the stage's own input as
 well as a round's result, and there ``flow/eco.tcl`` reads only the SPEF: with a placement

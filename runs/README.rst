@@ -173,6 +173,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router), 0 (deck)
      - 6,401 of standard cells (sign-off)
+   * - eco_pins
+     - f1d29b1
+     - ECO round on the routed database of ``release_1.2``
+     - +122.0 (flow)
+     - 0
+     - +13.6 (flow)
+     - 0
+     - 0 (router)
+     - 
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -270,3 +279,8 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
 
 - ``power_1.2``: the power breakdown by group and unit of release 1.2, from the files of its
   ``--release`` sign-off. See ``power_1.2.rst``.
+
+- ``eco_pins``: a later ECO round of 25fe71d on the routed database of release 1.2. The four
+  endpoints under 14 ps got a BUFx2 in front of their pins, counted from the extracted slack,
+  and ``u_tbu.write_valid`` went from +5.8 to +15.7 ps after routing. The hold floor check
+  failed on release 1.2's database at +5.82 ps. See ``eco_pins.rst``.
