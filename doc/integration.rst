@@ -9,18 +9,19 @@ its core at 800 MHz and its AHB-Lite slave at 400 MHz. It decodes one bit every 
 SoC carries two copies. These notes give what the chip needs to place, feed, clock, constrain
 and test them.
 
-The figures in these notes come from release 1.2 (run ``release_1.2``), which has the
+The figures in these notes come from release 1.3 (run ``release_1.3``), which has the
 acknowledge chain of design review F4: a clean-checkout build of the NPAIR = 2 block whose ``make
-signoff`` gave SIGNOFF PASS, and a ``--release`` sign-off of the same build. Setup is +129.3 ps
-(SS) and hold +5.4 ps (FF). Release 1.1 (commit 0f18c9b) had +141.7 ps and +13.6 ps, and
-release 1.0 (commit ceed6bb) +189.9 ps and +11.2 ps, with the same outline, pins and grid.
+signoff`` gave SIGNOFF PASS, and a ``--release`` sign-off of the same build. Setup is +129.0 ps
+(SS) and hold +13.1 ps (FF). Release 1.2 (commit 35aaa84) had +129.3 ps and +5.4 ps, release 1.1
+(commit 0f18c9b) +141.7 ps and +13.6 ps, and release 1.0 (commit ceed6bb) +189.9 ps and
++11.2 ps, with the same outline, pins and grid.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views from the routed database into ``build/views/<variant>/``, and
 ``make check-views`` checks them. The abstract, the three timing models and the SDC of release
-1.1 are also committed in ``views/``.
+1.3 are also committed in ``views/``.
 
 ========================  ===============================================================
 file                      content
@@ -37,7 +38,7 @@ file                      content
 ========================  ===============================================================
 
 The fakeram macros have no layout, so their cells are empty in the GDS. The SRAM layouts must
-be merged at the top. Sign-off's DRC of release 1.2 found no marker outside the classes that a
+be merged at the top. Sign-off's DRC of release 1.3 found no marker outside the classes that a
 stock block has (14,987 markers in 15 stock rules; 15,270 in release 1.1).
 
 Abstract
@@ -128,14 +129,14 @@ VDD    2.01 % (14.0 mV)   competitor SRAM C1 (``u_pcu.u_cmp1.u_macro``), north-e
 VSS    1.74 % (12.2 mV)   survivor SRAM S1 (``u_tbu.u_surv1.u_macro``), south
 =====  =================  ==========================================================
 
-The figures are from release 1.2, as a share of the 0.70 V supply of the typical corner, with
+The figures are from release 1.3, as a share of the 0.70 V supply of the typical corner, with
 43.07 mW of power at the activity of the testbench's workload run. Each SRAM is taken as 3 mW on top of its Liberty clock energy, so the
 power and the drop are estimates (see Corners).
 
 In a hierarchy the limit of 2.5 % per rail is shared between the levels, because their drops add.
 The block's sign-off measures the drop from the M7 feed points down, and the chip adds its own
 drop from the bumps to those points. The top must keep its drop within what the block leaves,
-which at the figures of release 1.2 is 0.49 % on VDD and 0.76 % on VSS. The block has so
+which at the figures of release 1.3 is 0.49 % on VDD and 0.76 % on VSS. The block has so
 far been held to the whole 2.5 %, so any larger share for the top means a tighter limit for the
 block and another sign-off.
 
@@ -169,8 +170,8 @@ its state, and a handshake waits with its busy bit set until both clocks run.
 ``clk`` has one tree from its pin, and the insertion delay of each clock is in the timing models
 as clock-tree-path arcs. The ``sym_`` and ``dec_`` registers are clocked within 30 ps of each other
 at every corner, and every port register lies within 5 % of the period of its clock's mean
-arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Release 1.2 measured a spread of 7.6, 8.3
-and 8.0 ps at SS, FF and TT, and a port register up to 18.5 ps from the mean at SS (release 1.1:
+arrival (62.5 ps on ``clk``, 125 ps on ``hclk``). Release 1.3 measured a spread of 7.6, 8.3
+and 8.0 ps at SS, FF and TT, and a port register up to 18.4 ps from the mean at SS (release 1.1:
 8.9, 8.7 and 8.4 ps, and 56.5 ps).
 
 The insertion delay from each clock pin to the clock pins of the block's registers and SRAMs, for
@@ -185,10 +186,10 @@ clock      SS              TT              FF
 =========  ==============  ==============  ==============
 
 A top that balances its clocks to the block should aim at the arrival at the block's port
-registers, 422.0 to 429.6 ps on ``clk`` and 130.9 to 137.1 ps on ``hclk`` at SS (249.8 to 258.1
-and 74.2 to 80.4 ps at FF, 311.8 to 319.8 and 94.7 to 100.9 ps at TT, from the project's clock
-report of release 1.2), since the port budgets count from it. The mean over all registers of
-``clk`` is 411.7 ps at SS, 304.8 ps at TT and 244.0 ps at FF.
+registers, 422.1 to 429.6 ps on ``clk`` and 130.9 to 137.2 ps on ``hclk`` at SS (249.8 to 258.1
+and 74.2 to 80.4 ps at FF, 311.9 to 319.9 and 94.7 to 100.9 ps at TT, from the project's clock
+report of release 1.3), since the port budgets count from it. The mean over all registers of
+``clk`` is 411.8 ps at SS, 304.9 ps at TT and 244.1 ps at FF.
 
 Resets
 ------
@@ -329,7 +330,7 @@ are unscanned, and ``scan_mode`` bypasses the synchronizer, so a tester drives t
 and the acknowledge clear from ``rst_n`` directly. The scan flops have QN only, so every
 link inverts and a chain of odd length returns its input inverted. Shift timing is in
 ``constraints/shift.sdc``, because the timing models cover the functional mode only. The shift
-simulation of release 1.2 passed on all eight chains, as it did in releases 1.0 and 1.1.
+simulation of release 1.3 passed on all eight chains, as it did in releases 1.0 to 1.2.
 
 Corners
 =======
@@ -385,4 +386,4 @@ which reads the GDS with KLayout's Python module and counts every shape and text
 (90), V7 (75), V8 (85), V9 (95) and the pad layer (96), in any datatype and in every cell of the
 file. The layer numbers come from the platform's KLayout technology and DRC deck. Any shape fails
 the check. Its self-test adds a 1 x 1 um box on M9 in a cell below the top and must fail, and so
-must a missing file. Release 1.2 has 0 shapes above M7, as releases 1.0 and 1.1 had.
+must a missing file. Release 1.3 has 0 shapes above M7, as releases 1.0 to 1.2 had.

@@ -182,6 +182,15 @@ Area is the placed cell and macro area with the utilization of the core.
      - 0
      - 0 (router)
      - 
+   * - release_1.3
+     - f1d29b1
+     - GDS with three ECO rounds, whole sign-off and ``--release``
+     - +129.0 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 6,402 of standard cells (sign-off)
 
 - ``synth_pcu``: slang stopped on ``queue_empty`` used before its declaration in
   ``sova_pcu.sv``. The RTL was fixed in 1b1ba82.
@@ -284,3 +293,9 @@ which broke V6 spacing 7,956 times. See ``grid_cut_pitch.rst``.
   endpoints under 14 ps got a BUFx2 in front of their pins, counted from the extracted slack,
   and ``u_tbu.write_valid`` went from +5.8 to +15.7 ps after routing. The hold floor check
   failed on release 1.2's database at +5.82 ps. See ``eco_pins.rst``.
+
+- ``release_1.3``: release 1.3, the RTL frozen at f1d29b1 with the flow of 25fe71d, from release
+  1.2's routed database through the whole ECO. Its second and third rounds put 18 and 3 BUFx2 in
+  front of endpoint pins, and hold at FF is +13.1 ps in sign-off (+5.4 ps in release 1.2).
+  ``make signoff --record`` and ``--release`` gave SIGNOFF PASS. See ``release_1.3.rst`` and the
+  layout picture ``final_25fe71d.png``.
